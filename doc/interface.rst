@@ -1,0 +1,384 @@
+Interface
+=========
+
+ALCESTER-CEB takes hits from eight channel front-ends on clk_evt and sends built events, read-back words and restart words to the readout link on clk_link. Configuration arrives in-band on the link's command stream. This document gives everything that is visible at the ports: the signals, the output words, the command packets, the registers, and the outcome wherever two requests meet on one address or resource.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - fe_hit_valid
+     - in
+     - 8
+     - clk_evt
+     - a hit is presented on channel k
+   * - fe_hit_energy
+     - in
+     - 112
+     - clk_evt
+     - channel k's energy is fe_hit_energy[14k+13:14k]
+   * - fe_hit_fine
+     - in
+     - 32
+     - clk_evt
+     - channel k's fine time is fe_hit_fine[4k+3:4k], in sixteenths of a cycle
+   * - fe_busy
+     - out
+     - 8
+     - clk_evt
+     - channel k takes no hit while fe_busy[k] is high
+   * - link_evt_data
+     - out
+     - 64
+     - clk_link
+     - output word
+   * - link_evt_valid
+     - out
+     - 1
+     - clk_link
+     - link_evt_data holds a word
+   * - link_evt_ready
+     - in
+     - 1
+     - clk_link
+     - the link takes the word
+   * - cmd_data
+     - in
+     - 32
+     - clk_link
+     - command word
+   * - cmd_valid
+     - in
+     - 1
+     - clk_link
+     - cmd_data holds a word
+   * - cmd_ready
+     - out
+     - 1
+     - clk_link
+     - the block takes the word
+   * - clk_evt
+     - in
+     - 1
+     -
+     - event clock, 115 MHz
+   * - rst_evt_n
+     - in
+     - 1
+     -
+     - asynchronous reset of the clk_evt domain, active low
+   * - clk_link
+     - in
+     - 1
+     -
+     - link clock, 125 MHz, asynchronous to clk_evt
+   * - rst_link_n
+     - in
+     - 1
+     -
+     - asynchronous reset of the clk_link domain, active low
+   * - scan_en
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional operation
+   * - scan_mode
+     - in
+     - 1
+     -
+     - test mode, 0 in functional operation
+   * - scan_in
+     - in
+     - 8
+     - both
+     - scan chain inputs, chain 7 on clk_link
+   * - scan_out
+     - out
+     - 8
+     - both
+     - scan chain outputs, 0 in the RTL
+
+Both streams use valid/ready. A word is transferred on a rising edge of its clock at which valid and ready are both high. Once link_evt_valid is high it stays high, with link_evt_data unchanged, until the word is transferred, unless rst_link_n is asserted. cmd_valid and cmd_data follow the same rule on the host side.
+
+Hits and busy
+-------------
+
+A hit on channel k is taken on a rising edge of clk_evt at which fe_hit_valid[k] is high and fe_busy[k] is low. A hit presented while fe_busy[k] is high is dropped and counted in DROPS[k]. The front-end has no other flow control.
+
+The timebase is a 48-bit count of clk_evt cycles. It is 0 in the first cycle after the clk_evt domain leaves reset and increases by one every cycle. A hit taken at the edge that ends cycle n gets the coarse time n. Its time is t = {coarse, fine}, a 52-bit count of sixteenths of a cycle. The record kept in the channel buffer is {coarse[13:0], fine[3:0], energy[13:0]}.
+
+fe_busy[k] is a register output. It is high while any of the following holds:
+
+* the block is not running (CTRL.run is 0, or a start is still pending), or channel k is disabled in the active ENABLE copy;
+* the clk_evt domain is in reset or a flush is in progress;
+* channel k's candidate queue could not hold another hit beyond those already taken and one more that may be on the pins;
+* channel k's buffer could overwrite a record that is still needed (a pending candidate, a queued event's record or the record being read).
+
+Every hit that is taken is decided on. No taken hit is lost or overwritten before its event has been read.
+
+Coincidence matching
+--------------------
+
+Taken hits are candidates. They are decided in time order, one per clk_evt cycle at most. Equal times are ordered by channel number, lower first.
+
+A candidate c's window holds every unclaimed hit e with t_c <= t_e <= t_c + WINDOW, on any channel, c itself included, where WINDOW is in sixteenths of a cycle. The hit mask of the window has bit k set when channel k has a hit in it. The candidate is accepted when all of the following hold:
+
+* the number of set bits in the hit mask is at least MAJORITY;
+* every channel of REQUIRED is in the hit mask;
+* no channel of VETO is in the hit mask.
+
+An accepted candidate claims every hit in its window, and those hits form one event. A claimed hit is never a candidate and never joins another event. A rejected candidate stays available to later windows until it is claimed or too old for any of them. A candidate is decided only when its window has closed, that is, in a cycle whose coarse time exceeds the coarse part of t_c + WINDOW, so no later hit can fall inside it. Window comparisons are exact modulo 2^52.
+
+A candidate is decided at most 6 cycles after the later of two cycles: the one in which its window closes, and the one in which it becomes the oldest undecided candidate while the matcher is not stalled. The matcher stalls while the event queue (8 events) is full. The first record of an accepted event enters the link FIFO at most 12 cycles after the accept when the output path is idle.
+
+Output words
+------------
+
+Every output word is 64 bits. Bits 63:60 give its type. Fields not listed are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Type
+     - Fields
+   * - header 0
+     - 0x1
+     - [55:48] hit mask, [45:40] number of records, [31:0] event number
+   * - header 1
+     - 0x2
+     - [58:56] candidate channel, [51:0] candidate time t_c (coarse in [51:4], fine in [3:0])
+   * - record
+     - 0x3
+     - [58:56] channel, [31:0] buffer record {coarse[13:0], fine[3:0], energy[13:0]}
+   * - register read-back
+     - 0x4
+     - [55:48] tag, [47:32] register address, [31:0] data
+   * - history read-back
+     - 0x5
+     - [55:48] tag, [47:32] argument of the command, [31:0] buffer record
+   * - restart
+     - 0xF
+     - [15:0] restart number
+
+An event is header 0, header 1 and then its records in time order. Records of equal time are ordered by channel. Record times are compared as the signed 18-bit difference of {coarse[13:0], fine[3:0]}, which is exact because an event spans less than 2^17 sixteenths, so an event across a wrap of coarse[13:0] keeps its order. Events leave in the order of their candidates. The event number counts accepted events from 0 after rst_evt_n and wraps at 2^32.
+
+Read-back words never fall inside an event. Their position among events is free, and they leave in the order of their commands.
+
+Command packets
+---------------
+
+A packet is a header word followed by at most one data word. Bit 31 of a header is 1 (the start flag) and bit 31 of a data word is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the header
+     - Field
+   * - 31
+     - start flag, 1
+   * - 30:28
+     - opcode
+   * - 27:20
+     - tag, returned in the read-back word
+   * - 19:16
+     - 0
+   * - 15:0
+     - argument: register address, or {channel[2:0], buffer address[8:0]} in bits 11:0 for HISTORY
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Data word
+     - Action
+   * - 1
+     - WRITE
+     - [15:0] value
+     - writes the register at the argument
+   * - 2
+     - READ
+     - none
+     - returns a register read-back word
+   * - 3
+     - HISTORY
+     - none
+     - reads the buffer of the channel at the address and returns a history read-back word
+   * - 4
+     - SNAPSHOT
+     - none
+     - copies every counter and the timebase into the snapshot registers in one cycle
+   * - 5
+     - RESUME
+     - [15:0] restart number
+     - ends the discard state that follows a flush, when the number equals the latest restart number
+
+Other opcodes are ignored. A header that arrives where a data word is expected ends the unfinished packet, which is dropped, and starts a new one. A data word that arrives where a header is expected is dropped. Packets are executed in order, one at a time. A READ or HISTORY waits until its read-back word can be written into the link FIFO, so a stalled link stops the command stream (cmd_ready falls when the command FIFO of 4 words is full).
+
+Registers
+---------
+
+Addresses are word addresses. Writes to read-only and unused addresses are ignored, and reads of unused addresses return 0. The matching registers are double-buffered: a write changes the staged copy, and the matcher uses the active copy, which is loaded from the staged one when the block starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - [0] run
+   * - 0x001
+     - STATUS
+     - RO
+     - 1
+     - [0] idle, [1] running
+   * - 0x002
+     - WINDOW
+     - RW staged
+     - 0x0040
+     - [15:0] window in sixteenths of a cycle
+   * - 0x003
+     - MAJORITY
+     - RW staged
+     - 2
+     - [3:0] least number of channels in the hit mask
+   * - 0x004
+     - REQUIRED
+     - RW staged
+     - 0
+     - [7:0] channels that must be in the hit mask
+   * - 0x005
+     - VETO
+     - RW staged
+     - 0
+     - [7:0] channels that must not be in the hit mask
+   * - 0x006
+     - ENABLE
+     - RW staged
+     - 0xFF
+     - [7:0] channels that take hits
+   * - 0x007
+     - RESTART
+     - RO
+     - 0
+     - [15:0] latest restart number
+   * - 0x012 to 0x016
+     - ACTIVE_WINDOW to ACTIVE_ENABLE
+     - RO
+     - as staged
+     - active copies of 0x002 to 0x006
+   * - 0x020 + k
+     - HITS[k]
+     - RO
+     - 0
+     - hits taken on channel k
+   * - 0x028 + k
+     - DROPS[k]
+     - RO
+     - 0
+     - hits dropped on channel k
+   * - 0x030
+     - ACCEPTS
+     - RO
+     - 0
+     - accepted candidates
+   * - 0x031
+     - REJECTS
+     - RO
+     - 0
+     - rejected candidates
+   * - 0x032
+     - WORDS
+     - RO
+     - 0
+     - words written into the link FIFO, of every type
+   * - 0x033
+     - TIME_LOW
+     - RO
+     -
+     - timebase [31:0]
+   * - 0x034
+     - TIME_HIGH
+     - RO
+     -
+     - timebase [47:32]
+   * - 0x040 to 0x054
+     - SNAP_*
+     - RO
+     - 0
+     - snapshot copies of 0x020 to 0x034
+
+Counters are 32 bits wide and wrap. A claimed candidate is neither accepted nor rejected. The snapshot takes every counter and the timebase from one and the same cycle.
+
+Run and stop
+------------
+
+After rst_evt_n the block is stopped and idle. It starts in the first cycle in which CTRL.run is 1 and STATUS.idle is 1: the active matching registers are then loaded from the staged ones, STATUS.running rises and fe_busy falls on the enabled channels. Clearing CTRL.run stops the block: every fe_busy rises in the next cycle, the pending candidates are decided as their windows close, and the queued events are completed. STATUS.idle rises when nothing is left. A run bit set again before that takes effect only once the block is idle, so a decision never mixes two configurations, however soon writes follow a stop.
+
+Resets and flushes
+------------------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer on its own clock. Either reset starts a flush of both FIFOs. The flush is a request and acknowledge between the domains through synchronizers. The FIFO pointers are not cleared by the resets. Each domain freezes its pointers while it waits and clears them synchronously only after the other domain has acknowledged that its own side of both FIFOs is blocked, so a domain never sees the other's pointers move while it is active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - clk_evt domain
+     - clk_link domain
+   * - rst_evt_n alone
+     - every register returns to its reset value, configuration and counters included; fe_busy high
+     - the word on the link is held until taken, then link_evt_valid stays low and cmd_ready low until the flush ends; registers keep their values
+   * - rst_link_n alone
+     - configuration, counters and queues are kept; fe_busy high and hits dropped until the flush ends; the event being framed is abandoned
+     - link_evt_valid and cmd_ready low at once, and until the flush ends
+   * - both
+     - as for rst_evt_n
+     - as for rst_link_n
+
+The minimum length of either reset is 2 cycles of its own clock. The other clock must run. The flush ends at most 12 cycles of the slower clock after the later release, plus any time that a word on the link waits for link_evt_ready. No port accepts a transfer while the logic behind it is in reset or flushing: fe_busy is high and cmd_ready is low.
+
+After every flush the first word that the block writes into the link FIFO is a restart word. Its restart number counts flushes, and rst_evt_n sets it to 0, so the restart word after any rst_evt_n carries 1. Words in the link FIFO and an event partly written are lost. The next word after the restart word is a header 0, a read-back word or another restart word, never part of an abandoned event. Command words in the command FIFO and a packet partly decoded are lost, and the decoder then discards every packet until a RESUME whose data word equals the latest restart number. The host sends it once it has read that restart word, and then sends again the commands that were not confirmed. A command that the host sent before it saw the restart word is therefore never executed out of order.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - hits of equal time on several channels
+     - the lower channel is the older candidate, and its record leaves first
+   * - a fetch and a history read on one channel's buffer read port
+     - the fetch goes first, and the history read waits for a cycle without one
+   * - a history read at the address that the same channel writes in that cycle
+     - the read waits one cycle and returns the new record
+   * - a history read of an address never written since power-up
+     - the data is undefined
+   * - a read-back and an event being framed
+     - the read-back word waits for the end of the event
+   * - a register write followed by a read of it
+     - the read returns the new value
+   * - a write to a staged register while running
+     - the active copy is unchanged until the next start
+   * - CTRL.run cleared in the cycle that a hit is taken
+     - the hit is taken and decided
+   * - commands on the command stream during a flush
+     - cmd_ready is low; words taken before the flush are lost and the decoder waits for RESUME
+   * - a counter increment in the cycle of a SNAPSHOT
+     - the snapshot holds the values from before that cycle's increments, for every counter alike

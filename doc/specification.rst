@@ -1,0 +1,235 @@
+Specification
+=============
+
+ALCESTER-CEB is the coincidence-window event builder of an eight-channel spectroscopy digitizer. Each channel front-end delivers at most one hit per clk_evt cycle. The block stamps every hit with coarse time, stores it as a 32-bit record in that channel's buffer and queues it as a candidate. The matcher decides one candidate per cycle. An accepted event is read back from the buffers, merged into timestamp order and framed into 64-bit words, which cross into the clk_link domain through an asynchronous FIFO. Configuration writes and register reads travel in-band over the link. The ports, words, commands and registers are specified in the interface document (Interface). This document gives the structure, the timing and the physical plan.
+
+The block is implemented flat on IHP SG13G2 as the level ``ceb``. The same RTL, with the sky130 versions of the memory and clock-gate wrappers, is synthesized on sky130hd at 80 MHz as a reference netlist, which is never placed.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Function
+   * - Timebase
+     - ceb_timebase
+     - 1
+     - 48-bit coarse time counter
+   * - Channel ingress
+     - ceb_ingress
+     - 8
+     - input register at the port, record and timestamp, buffer write, candidate push, busy, hit and drop counters
+   * - Channel buffer
+     - ceb_sram_512x32
+     - 8
+     - one RM_IHPSG13_2P_512x32_c2_bm_bist, port A writes, port B reads
+   * - Candidate queue
+     - ceb_candidate_queue
+     - 8
+     - CANDIDATE_DEPTH entries of time, buffer address and state, with a window comparator per entry
+   * - Coincidence matcher
+     - ceb_matcher
+     - 1
+     - oldest-candidate selection, window broadcast, hit mask, majority, required and veto masks, accept, claims
+   * - Event queue
+     - ceb_event_queue
+     - 1
+     - eight accepted event descriptors
+   * - Record fetcher
+     - ceb_fetcher
+     - 1
+     - eight read engines, leaf FIFOs, end-of-event tokens, history reads
+   * - Merge sorter
+     - ceb_merge_sorter, ceb_merge_node
+     - 1, 7
+     - three-level tournament tree with a two-entry output buffer in every node
+   * - Event framer
+     - ceb_framer
+     - 1
+     - header, record, read-back and restart words
+   * - Link FIFO
+     - ceb_link_fifo
+     - 1
+     - flop-based asynchronous FIFO of 16 words of 64 bits, clk_evt to clk_link
+   * - Command
+     - ceb_command, ceb_command_fifo
+     - 1, 1
+     - command stream, asynchronous FIFO of 4 words from clk_link to clk_evt, packet decoder
+   * - Registers
+     - ceb_registers
+     - 1
+     - configuration, run control, status, counter snapshot, read multiplexer
+   * - Flush control
+     - ceb_flush_control
+     - 1
+     - reset flush request and acknowledge between the domains
+   * - Wrappers
+     - ceb_sram_512x32, ceb_clock_gate, ceb_sync, ceb_reset_sync
+     -
+     - technology-dependent code lives only in the first two
+
+Every parameter lives in ``ceb_pkg``. CANDIDATE_DEPTH sets most of the size. It may be 2 to 6, and the macro CEB_CANDIDATE_DEPTH selects it for the builds that show the throughput unchanged.
+
+Timestamps and records
+----------------------
+
+Coarse time is the 48-bit clk_evt cycle count. A hit's time is {coarse, fine} in sixteenths of a cycle. A buffer record is {coarse[13:0], fine[3:0], energy[13:0]}. A candidate entry keeps the full 52-bit time and the 9-bit buffer address. Window comparisons are exact modulo 2^52, however long the matcher has been stalled. The window WINDOW is 16 bits in sixteenths of a cycle. Merge nodes compare the 18-bit record time as a signed difference, which is exact because an event spans less than 2^17 sixteenths.
+
+Pipeline
+--------
+
+A hit is sampled by the input register with no logic in front of it (E0). On the next edge its record and time are written to the buffer's pin registers and pushed into its candidate queue (E1). The SRAM writes on the edge after that, before the entry can reach a fetch.
+
+.. list-table:: Matcher stages
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0 select
+     - one-cycle loop over the eight head registers: the oldest head whose window has closed is selected, its channel's head advances, and t_c and t_c + WINDOW are loaded into copies beside each pair of queues
+   * - S1 compare
+     - every entry evaluates its window condition into a registered in-window bit
+   * - S2 reduce
+     - hit mask, per-channel count and first buffer address, hit count
+   * - S3 decide
+     - majority, required and veto masks; an accept claims the in-window entries and pushes the event descriptor
+
+Selection advances a head pointer and does not free the entry. An entry is freed only once the selection has passed every candidate of equal time and every older candidate has left S1, so the compare inputs stay stable. Every accept's claim vector is forwarded to the younger stages, which mask their in-window bits with it, and a claimed candidate leaves S3 as absorbed, with no second event. A head claimed by an earlier accept is skipped without using a decision cycle. Head eligibility is computed one cycle ahead, also for an entry still in E1.
+
+.. list-table:: Record path
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F0
+     - the read engines are loaded with first address and count
+   * - F1
+     - the address is registered at the SRAM pins
+   * - F2
+     - the SRAM reads, and the data is captured in flops at the pins
+   * - F3
+     - the record enters the leaf FIFO of its channel
+   * - F4 to F6
+     - the three merge levels
+   * - F7
+     - the framer registers the word
+   * - F8
+     - the word is written into the link FIFO
+
+A read engine stops at its leaf FIFO's credit and follows the event's records with an end-of-event token, so each merge node knows when an input has finished an event. The framer writes the two header words while the records are read. The end-of-event token overlaps the next event's first header word, so it costs the framer no cycle.
+
+Latency
+-------
+
+The accept latency is counted from the later of two cycles: the cycle in which the candidate's window closes, and the cycle in which the candidate becomes the oldest undecided one while the matcher is not stalled. A window closes in the first cycle whose coarse time exceeds the coarse part of t_c + WINDOW. The decision comes at most 6 cycles later. One decision per cycle cannot serve k candidates that close together in fewer than k cycles, so the limit holds for the first of them, and the rest queue behind it at one decision per cycle. The first record of an accepted event enters the link FIFO at most 12 cycles after the accept when the output path is idle. Both limits are checked by assertions in the RTL and in the testbench.
+
+Throughput
+----------
+
+The builder sustains one candidate decision and one link FIFO word per clk_evt cycle. Header, record, read-back and restart words all count as output words.
+
+Every hit must stay comparable until every window that can hold it has closed. With H cycles of entry overhead, the 8 x CANDIDATE_DEPTH entries bound the decision rate with hits spread evenly over the channels at about 8 x CANDIDATE_DEPTH / (WINDOW / 16 + H) per cycle. One decision per cycle is required at every depth from 2 to 6 for WINDOW up to 64 sixteenths, and the sustained workload runs at WINDOW 64. A single channel alone delivers at most one hit per cycle and is not required to reach that rate.
+
+Flow control
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - fe_busy[k] is a flop at the port. It is raised when the free entries, less the hits in E0 and E1 and less one for a hit that may be on the pins while busy is low, would not hold another hit
+     - the front-end stops its pick-off on busy, and a hit on the pins cannot be counted in the 2.79 ns before its register
+   * - a hit presented while fe_busy[k] is high is dropped and counted
+     - the front-end has no ready
+   * - the matcher stalls while the event queue is full, the fetcher while a leaf FIFO has no credit, the framer while the link FIFO is full
+     - back-pressure ends at busy
+   * - each channel tracks the oldest buffer address still needed (its oldest entry, the record being read, or the oldest queued event that holds the channel) and raises busy before the write pointer, with the hits in flight, could reach it
+     - rejected hits move the write pointer without filling the event queue, so during a long link stall the writes would otherwise overwrite queued events' records
+   * - a history read uses port B only in a cycle without a fetch on that channel, and one addressed at the word being written waits one cycle
+     - the macro has no collision handling
+   * - the matching registers are double-buffered, and the active copy is loaded only when the block starts from idle
+     - a decision never mixes two configurations
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Enters
+     - Contents
+   * - clk_evt
+     - 8.70 ns
+     - 40 ns
+     - west edge, between channels 3 and 4
+     - everything but the link side
+   * - clk_link
+     - 8.0 ns
+     - 40 ns
+     - east edge, centre
+     - link FIFO read side, command FIFO write side, link ports
+
+The two clocks are asynchronous. Only these signals cross between them: the pointers of the link FIFO and the command FIFO (Gray coded, through two-stage ceb_sync), the FIFO storage read by the other side (qualified by the synchronized pointer), and the flush request and acknowledge. The constraints bound each pointer and flush crossing, and each FIFO's storage to its read side, with a maximum delay of the destination period and no hold check.
+
+Every register group with an enable is clocked through ceb_clock_gate: candidate entries, leaf and link FIFO words, command FIFO words, event queue entries, register groups and counters. The IHP wrapper uses sg13g2_slgcp_1 and the sky130 one sky130_fd_sc_hd__sdlclkp_1. The SRAM clock pins are on a branch of their own that arrives about 1 ns before the pin registers and capture flops at the slow corner, because the macro's input hold at slow is up to 1.4 ns.
+
+Resets
+------
+
+rst_evt_n and rst_link_n are asserted asynchronously and released through ceb_reset_sync. A reset of either domain flushes both FIFOs through a request and acknowledge between the domains. The FIFO pointers have no asynchronous reset. Each domain freezes them while it waits and clears them on its own clock once the other domain has acknowledged that its side is blocked, so no register of one domain changes between the other clock's edges and the Gray pointers restart together. The outcome at the ports, the minimum lengths and the restart and resume protocol are given in the interface document (Interface, Resets and flushes). Configuration returns to its reset values only with rst_evt_n.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift``, scan_en and scan_mode are 1 by case analysis and both clocks run at 40 ns. scan_mode bypasses the reset synchronizers and turns the clock gates on through their test enable. Scan uses 8 chains, 7 on clk_evt and 1 on clk_link, with no chain mixing clocks and none ending on a synchronizer's first stage.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Available
+   * - hit pin to input register
+     - 8.70 - 5.65 - 0.26
+     - 2.79 ns, less setup
+   * - busy register to pin
+     - 8.70 - 5.65 - 0.26
+     - 2.79 ns, including clock to output
+   * - link ports
+     - 8.0 - 3.6 - 0.24
+     - 4.16 ns
+   * - buffer read
+     - 8.70 - 0.26 - 6.6 x 1.05 - setup
+     - about 1.3 ns of wire with balanced clocks, so capture flops sit at the DOUT pins
+   * - buffer inputs, hold at slow
+     - the macro's hold is 0.5 to 1.2 ns on DIN and up to 1.4 ns on ADDR against about 0.34 ns of clock to output
+     - met only when the SRAM clock leads the pin registers by about 1 ns, which also widens the read path to about 2.3 ns
+
+Budgets count from the mean clock arrival at the registers.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times taller than wide. The core area is the synthesized cell area plus the eight macros (8 x 150,650 um2) divided by the starting utilization of 0.52. At about 0.56 mm2 of cells the core is about 1.50 mm by 2.26 mm. The outline is fixed at RTL freeze.
+
+The eight SRAMs (685.49 um by 219.77 um, every signal pin on one long edge) stand in one column in the middle of the core, channel 0 at the south. They are paired: channel 2j is mirrored so that its pins face up, channel 2j+1 is unmirrored with its pins facing down, and the pair shares an 80 um pin channel. Pairs stand back to back with a 40 um gap, so the column is 4 x (2 x 219.77 + 80) + 3 x 40 = 2,198 um tall. The pin channels hold the write-data and address registers and the read capture flops of both SRAMs.
+
+The west strip, about 400 um wide, holds each channel's ingress in that channel's band along the edge, and the candidate queues and matcher at mid-height, so the matcher's broadcast stays local. The east strip holds the leaf FIFOs at the channel heights, the merge tree converging to mid-height, and the framer, link FIFO, command unit and registers near the centre of the east edge. The macros block Metal1 to Metal4, so signals cross the SRAM column on Metal5 or through the pin channels.
+
+Pins are on Metal3 on the west and east edges and on Metal2 on the south edge. On the west edge each channel's pins (valid, energy, fine, busy) are grouped in its band, channel 0 at the south, with clk_evt and rst_evt_n between channels 3 and 4. On the east edge the link, command, clk_link and rst_link_n pins are centred. Scan pins are on the south edge.
+
+Power
+-----
+
+The grid uses Metal1 rails, horizontal Metal5 stripes that also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 stripes, which are the block's supply pins. TopMetal2 belongs to the chip and carries no shape. Signals route on Metal2 to Metal5. Static IR drop stays within 3% per rail under the sustained workload.
