@@ -10,12 +10,13 @@ all: lint bench
 -include tb/tb.mk
 -include flow/flow.mk
 
+SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  -y $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog \
-	  tests/models/sg13g2_slgcp_1.v $(RTL_FILES) --top-module ceb
+	  +define+FUNCTIONAL $(SRAM_MODEL) tests/models/sg13g2_slgcp_1.v $(RTL_FILES) --top-module ceb
 
 check:
 	signoff run signoff/ceb.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/check

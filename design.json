@@ -24,24 +24,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_evt", "period_ns": 8.70, "target_ns": 8.70},
-    {"port": "clk_link", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "clk_evt",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "clk_link",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "rst_evt_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_link_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_evt_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_link_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ceb_tb",
-    "files": ["tb/ceb_tb.sv"],
+    "files": [
+      "tb/ceb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=busy",
+      "+test=busy +seed=2",
+      "+test=stall",
+      "+test=history",
+      "+test=reset_evt",
+      "+test=reset_link",
+      "+test=reset_min",
+      "+test=reset_min +seed=2",
+      "+test=restart",
+      "+test=restart +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ceb_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ceb_func.sdc"]},
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ceb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

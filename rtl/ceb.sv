@@ -67,6 +67,7 @@ module ceb
 
   // signals between the units
   logic [COARSE_BITS-1:0] timebase;
+  logic [COARSE_BITS-1:0] sample_time;
   logic running;
   match_config_t active_config;
   logic front_idle;
@@ -135,12 +136,178 @@ module ceb
 
   // front: timebase, ingress, candidate queues, matcher, event queue
   ceb_timebase u_timebase (
-    .clk      (clk_evt),
-    .reset_n  (evt_reset_n),
-    .timebase (timebase)
+    .clk         (clk_evt),
+    .reset_n     (evt_reset_n),
+    .timebase    (timebase),
+    .sample_time (sample_time)
   );
 
   // FRONT-BEGIN
+  logic [CHANNELS-1:0]                                push_valid;
+  logic [CHANNELS-1:0][TIME_BITS-1:0]                 push_time;
+  logic [CHANNELS-1:0][ADDRESS_BITS-1:0]              push_address;
+  logic [CHANNELS-1:0][COUNT_BITS-1:0]                queue_occupancy;
+  logic [CHANNELS-1:0]                                queue_oldest_valid;
+  logic [CHANNELS-1:0][ADDRESS_BITS-1:0]              queue_oldest_address;
+  logic [CHANNELS-1:0]                                ingress_idle;
+  logic [CHANNELS-1:0]                                queue_idle;
+  logic [CHANNELS-1:0][CANDIDATE_DEPTH-1:0]           store;
+  logic [CHANNELS-1:0][FINE_BITS-1:0]                 store_fine;
+  logic [WINDOW_BITS+1:0]                             horizon;
+  logic [CHANNELS-1:0]                                head_present;
+  logic [CHANNELS-1:0]                                head_claimed;
+  logic [CHANNELS-1:0]                                head_closed;
+  logic [CHANNELS-1:0]                                head_equal;
+  logic [CHANNELS-1:0][CANDIDATE_DEPTH-1:0]           head;
+  logic [CHANNELS-1:0][TIME_BITS-1:0]                 head_time;
+  logic [CHANNELS-1:0]                                head_select;
+  logic [CHANNELS-1:0][CANDIDATE_DEPTH-1:0]           next_head;
+  logic                                               hold_release;
+  logic [CHANNELS/2-1:0][TIME_BITS-1:WINDOW_BITS]     window_start_high;
+  logic [CHANNELS/2-1:0][WINDOW_BITS-1:0]             window_start_low;
+  logic [CHANNELS/2-1:0][TIME_BITS-1:WINDOW_BITS]     window_end_flip;
+  logic [CHANNELS/2-1:0][WINDOW_BITS-1:0]             window_end_low;
+  logic [CHANNELS/2-1:0]                              window_cross;
+  logic [CHANNELS-1:0]                                window_hit;
+  logic [CHANNELS-1:0][COUNT_BITS-1:0]                window_count;
+  logic [CHANNELS-1:0][ADDRESS_BITS-1:0]              window_first_address;
+  logic [CHANNELS-1:0][CANDIDATE_DEPTH-1:0]           claim;
+  logic                                               accept;
+  logic                                               matcher_idle;
+  logic [$clog2(EVENT_QUEUE_DEPTH+1)-1:0]             event_count;
+  logic                                               event_prepare;
+  event_descriptor_t                                  event_descriptor;
+  logic [CHANNELS-1:0]                                protect_valid;
+  logic [CHANNELS-1:0][ADDRESS_BITS-1:0]              protect_address;
+  logic                                               event_queue_idle;
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_front
+    ceb_ingress u_ingress (
+      .clk                  (clk_evt),
+      .reset_n              (evt_reset_n),
+      .test_mode            (scan_mode),
+      .hit_valid            (fe_hit_valid[channel]),
+      .hit_energy           (fe_hit_energy[channel*ENERGY_BITS +: ENERGY_BITS]),
+      .hit_fine             (fe_hit_fine[channel*FINE_BITS +: FINE_BITS]),
+      .busy                 (fe_busy[channel]),
+      .sample_time          (sample_time),
+      .running              (running),
+      .channel_enable       (active_config.enable[channel]),
+      .flush_active         (evt_flush_active),
+      .queue_occupancy      (queue_occupancy[channel]),
+      .queue_oldest_valid   (queue_oldest_valid[channel]),
+      .queue_oldest_address (queue_oldest_address[channel]),
+      .protect_valid        (protect_valid[channel]),
+      .protect_address      (protect_address[channel]),
+      .engine_active        (engine_active[channel]),
+      .engine_address       (engine_address[channel]),
+      .push_valid           (push_valid[channel]),
+      .push_time            (push_time[channel]),
+      .push_address         (push_address[channel]),
+      .buffer_write_enable  (buffer_write_enable[channel]),
+      .buffer_write_address (buffer_write_address[channel]),
+      .buffer_write_data    (buffer_write_data[channel]),
+      .hit_count            (hit_count[channel]),
+      .drop_count           (drop_count[channel]),
+      .idle                 (ingress_idle[channel])
+    );
+
+    assign store_fine[channel] = push_time[channel][FINE_BITS-1:0];
+
+    ceb_candidate_queue u_candidate_queue (
+      .clk                  (clk_evt),
+      .reset_n              (evt_reset_n),
+      .test_mode            (scan_mode),
+      .push_valid           (push_valid[channel]),
+      .push_time            (push_time[channel]),
+      .push_address         (push_address[channel]),
+      .store                (store[channel]),
+      .occupancy            (queue_occupancy[channel]),
+      .oldest_valid         (queue_oldest_valid[channel]),
+      .oldest_address       (queue_oldest_address[channel]),
+      .horizon              (horizon),
+      .head_present         (head_present[channel]),
+      .head_claimed         (head_claimed[channel]),
+      .head_closed          (head_closed[channel]),
+      .head_equal           (head_equal[channel]),
+      .head                 (head[channel]),
+      .head_time            (head_time[channel]),
+      .select               (head_select[channel]),
+      .next_head            (next_head[channel]),
+      .hold_release         (hold_release),
+      .window_start_high    (window_start_high[channel/2]),
+      .window_start_low     (window_start_low[channel/2]),
+      .window_end_flip      (window_end_flip[channel/2]),
+      .window_end_low       (window_end_low[channel/2]),
+      .window_cross         (window_cross[channel/2]),
+      .window_hit           (window_hit[channel]),
+      .window_count         (window_count[channel]),
+      .window_first_address (window_first_address[channel]),
+      .accept               (accept),
+      .claim                (claim[channel]),
+      .idle                 (queue_idle[channel])
+    );
+  end
+
+  ceb_matcher u_matcher (
+    .clk                  (clk_evt),
+    .reset_n              (evt_reset_n),
+    .test_mode            (scan_mode),
+    .timebase             (timebase),
+    .window               (active_config.window),
+    .majority             (active_config.majority),
+    .required             (active_config.required),
+    .veto                 (active_config.veto),
+    .store                (store),
+    .store_fine           (store_fine),
+    .horizon              (horizon),
+    .head_present         (head_present),
+    .head_claimed         (head_claimed),
+    .head_closed          (head_closed),
+    .head_equal           (head_equal),
+    .head                 (head),
+    .head_time            (head_time),
+    .select               (head_select),
+    .next_head            (next_head),
+    .hold_release         (hold_release),
+    .window_start_high    (window_start_high),
+    .window_start_low     (window_start_low),
+    .window_end_flip      (window_end_flip),
+    .window_end_low       (window_end_low),
+    .window_cross         (window_cross),
+    .window_hit           (window_hit),
+    .window_count         (window_count),
+    .window_first_address (window_first_address),
+    .claim                (claim),
+    .accept               (accept),
+    .event_count          (event_count),
+    .event_prepare        (event_prepare),
+    .event_descriptor     (event_descriptor),
+    .accept_count         (accept_count),
+    .reject_count         (reject_count),
+    .idle                 (matcher_idle)
+  );
+
+  ceb_event_queue u_event_queue (
+    .clk              (clk_evt),
+    .reset_n          (evt_reset_n),
+    .test_mode        (scan_mode),
+    .write_prepare    (event_prepare),
+    .write_valid      (accept),
+    .write_descriptor (event_descriptor),
+    .event_count      (event_count),
+    .fetch_valid      (fetch_valid),
+    .fetch_descriptor (fetch_descriptor),
+    .fetch_ready      (fetch_ready),
+    .frame_valid      (frame_valid),
+    .frame_descriptor (frame_descriptor),
+    .frame_ready      (frame_ready),
+    .protect_valid    (protect_valid),
+    .protect_address  (protect_address),
+    .idle             (event_queue_idle)
+  );
+
+  assign front_idle = &ingress_idle & &queue_idle & matcher_idle & event_queue_idle;
   // FRONT-END
 
   // channel buffers
@@ -169,6 +336,7 @@ module ceb
     .buffer_read_data     (buffer_read_data),
     .buffer_write_enable  (buffer_write_enable),
     .buffer_write_address (buffer_write_address),
+    .buffer_write_next    (push_valid),
     .engine_active        (engine_active),
     .engine_address       (engine_address),
     .leaf_valid           (leaf_valid),
@@ -186,6 +354,7 @@ module ceb
   ceb_merge_sorter u_merge_sorter (
     .clk          (clk_evt),
     .reset_n      (evt_reset_n),
+    .test_mode    (scan_mode),
     .leaf_valid   (leaf_valid),
     .leaf_item    (leaf_item),
     .leaf_ready   (leaf_ready),
@@ -198,6 +367,7 @@ module ceb
   ceb_framer u_framer (
     .clk              (clk_evt),
     .reset_n          (evt_reset_n),
+    .test_mode        (scan_mode),
     .flush_active     (evt_flush_active),
     .frame_valid      (frame_valid),
     .frame_descriptor (frame_descriptor),
