@@ -4,7 +4,7 @@ package ceb_pkg;
 `ifdef CEB_CANDIDATE_DEPTH
   localparam int CANDIDATE_DEPTH = `CEB_CANDIDATE_DEPTH;
 `else
-  localparam int CANDIDATE_DEPTH = 4;
+  localparam int CANDIDATE_DEPTH = 2;
 `endif
   localparam int CHANNELS = 8;
   localparam int CHANNEL_BITS = 3;
