@@ -61,6 +61,7 @@ module ceb_candidate_queue
 
   logic                    advance;
   logic [DEPTH-1:0]        waiting;
+  logic [DEPTH-1:0]        after_first;
   logic [DEPTH-1:0]        after;
   logic                    after_found;
   logic                    present_next;
@@ -81,7 +82,10 @@ module ceb_candidate_queue
   logic [DEPTH-1:0]        free_next;
   logic [DEPTH-1:0]        free_next_unheld;
   logic [DEPTH-1:0]        free_next_all;
-  logic [DEPTH-1:0]        staying;
+  logic [DEPTH-1:0]        staying_all;
+  logic [DEPTH-1:0]        staying_unheld;
+  logic [COUNT_BITS-1:0]   occupancy_all;
+  logic [COUNT_BITS-1:0]   occupancy_unheld;
 
   logic [DEPTH-1:0]        in_window;
   logic [DEPTH-1:0]        window_compared;
@@ -176,8 +180,9 @@ module ceb_candidate_queue
 
   // first unclaimed pending entry behind the head; without one the head moves to the tail
   assign waiting = entry_pending & ~entry_claimed;
-  assign after_found = |first_of(rotate(head), waiting, DEPTH - 1);
-  assign after = after_found ? first_of(rotate(head), waiting, DEPTH - 1) : tail;
+  assign after_first = first_of(rotate(head), waiting, DEPTH - 1);
+  assign after_found = |after_first;
+  assign after = after_found ? after_first : tail;
 
   // entries that the head passes: the selected or claimed head and the claimed run behind it
   assign skippable = entry_pending & entry_claimed;
@@ -272,16 +277,21 @@ module ceb_candidate_queue
 
   // occupancy for busy, counted after this cycle's frees: a freed slot can take a new hit only two
   // edges later, since the hits already on their way were admitted without it
-  assign staying = entry_valid & ~freeing;
+  assign staying_all = entry_valid & ~freeing_all;
+  assign staying_unheld = entry_valid & ~freeing_unheld;
 
   always_comb begin
-    occupancy = '0;
+    occupancy_all = '0;
+    occupancy_unheld = '0;
     oldest_address = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      occupancy = occupancy + COUNT_BITS'(staying[slot]);
+      occupancy_all = occupancy_all + COUNT_BITS'(staying_all[slot]);
+      occupancy_unheld = occupancy_unheld + COUNT_BITS'(staying_unheld[slot]);
       oldest_address = oldest_address | (entry_address[slot] & {ADDRESS_BITS{free[slot]}});
     end
   end
+
+  assign occupancy = hold_release ? occupancy_all : occupancy_unheld;
 
   assign oldest_valid = |(entry_valid & free);
   assign idle = ~|entry_valid;

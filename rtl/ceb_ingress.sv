@@ -36,7 +36,7 @@ module ceb_ingress
   output logic                    idle
 );
 
-  // records that the read side may still need when the write pointer is compared with it
+  // slack for reads already under way below engine_address, and for the macro writing one edge after its pin register
   localparam int READ_MARGIN = 2;
   localparam int LEVEL_BITS = COUNT_BITS + 2;
 

@@ -70,6 +70,7 @@ module ceb_matcher
   logic [CHANNEL_BITS-1:0]                       selected_channel;
   logic                                          selected_claim;
   logic [LOW_BITS:0]                             end_low;
+  logic [TIME_BITS-1:LOW_BITS]                   end_flip;
 
   // S1 to S3
   logic                                          compare_valid;
@@ -92,6 +93,8 @@ module ceb_matcher
   logic [CHANNELS-1:0][ADDRESS_BITS-1:0]         decide_first_address;
   logic [MASK_COUNT_BITS-1:0]                    reduce_mask_count;
   logic [RECORD_COUNT_BITS-1:0]                  reduce_record_count;
+  logic [CHANNELS-1:0][MASK_COUNT_BITS-1:0]      mask_sum;
+  logic [CHANNELS-1:0][RECORD_COUNT_BITS-1:0]    record_sum;
   logic                                          compare_live;
   logic                                          reduce_live;
   logic                                          decide_live;
@@ -219,6 +222,10 @@ module ceb_matcher
 
   assign end_low = (LOW_BITS + 1)'(oldest_time[LOW_BITS-1:0]) + (LOW_BITS + 1)'(window);
 
+  // high bits that change when the window crosses into the next high value; the queues use them
+  // only when it crosses, so they do not wait for the carry of the low sum
+  assign end_flip = oldest_time[TIME_BITS-1:LOW_BITS] ^ (oldest_time[TIME_BITS-1:LOW_BITS] + (TIME_BITS - LOW_BITS)'(1));
+
   // one copy of the window beside each pair of queues, loaded on a selection only, so that it also
   // keeps the time of the last selected candidate
   ceb_clock_gate u_window_gate (
@@ -229,22 +236,22 @@ module ceb_matcher
   );
 
   for (genvar pair = 0; pair < CHANNELS / 2; pair++) begin : gen_window_copy
-    logic [TIME_BITS-1:0] start_copy;
-    logic [LOW_BITS-1:0]  end_copy;
-    logic                 cross_copy;
+    logic [TIME_BITS-1:0]        start_copy;
+    logic [TIME_BITS-1:LOW_BITS] flip_copy;
+    logic [LOW_BITS-1:0]         end_copy;
+    logic                        cross_copy;
 
     // kept apart in synthesis, so that each copy can be placed beside its pair of queues
     (* keep *) always_ff @(posedge window_clk) begin
       start_copy <= oldest_time;
+      flip_copy <= end_flip;
       end_copy <= end_low[LOW_BITS-1:0];
       cross_copy <= end_low[LOW_BITS];
     end
 
-    // high bits that change when the window crosses into the next high value, formed in S1 beside
-    // the copy; the queues use them only when the window crosses
     assign window_start_high[pair] = start_copy[TIME_BITS-1:LOW_BITS];
     assign window_start_low[pair] = start_copy[LOW_BITS-1:0];
-    assign window_end_flip[pair] = start_copy[TIME_BITS-1:LOW_BITS] ^ (start_copy[TIME_BITS-1:LOW_BITS] + (TIME_BITS - LOW_BITS)'(1));
+    assign window_end_flip[pair] = flip_copy;
     assign window_end_low[pair] = end_copy;
     assign window_cross[pair] = cross_copy;
   end
@@ -272,15 +279,22 @@ module ceb_matcher
     end
   end
 
-  // S2: sums over the channels
+  // S2: sums over the channels, as balanced trees
   always_comb begin
-    reduce_mask_count = '0;
-    reduce_record_count = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      reduce_mask_count = reduce_mask_count + MASK_COUNT_BITS'(window_hit[channel]);
-      reduce_record_count = reduce_record_count + RECORD_COUNT_BITS'(window_count[channel]);
+      mask_sum[channel] = MASK_COUNT_BITS'(window_hit[channel]);
+      record_sum[channel] = RECORD_COUNT_BITS'(window_count[channel]);
+    end
+    for (int span = 1; span < CHANNELS; span = span * 2) begin
+      for (int channel = 0; channel < CHANNELS; channel = channel + 2 * span) begin
+        mask_sum[channel] = mask_sum[channel] + mask_sum[channel + span];
+        record_sum[channel] = record_sum[channel] + record_sum[channel + span];
+      end
     end
   end
+
+  assign reduce_mask_count = mask_sum[0];
+  assign reduce_record_count = record_sum[0];
 
   always_ff @(posedge clk) begin
     compare_channel <= selected_channel;
