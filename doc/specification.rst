@@ -90,7 +90,7 @@ A hit is sampled by the input register with no logic in front of it (E0). On the
    * - Stage
      - Work
    * - S0 select
-     - one-cycle loop over the eight head registers: the oldest head whose window has closed is selected, its channel's head advances, and t_c and t_c + WINDOW are loaded into copies beside each pair of queues
+     - one-cycle loop over the eight head registers: the oldest head whose window has closed is selected, its channel's head advances, and t_c and t_c + WINDOW are loaded into copies beside each pair of queues. The order between heads comes from a small order matrix per pair of channels, which is updated as entries are pushed, because entries arrive in time order and only hits pushed in the same cycle need their fine times compared
    * - S1 compare
      - every entry evaluates its window condition into a registered in-window bit
    * - S2 reduce
@@ -132,7 +132,41 @@ Throughput
 
 The builder sustains one candidate decision and one link FIFO word per clk_evt cycle. Header, record, read-back and restart words all count as output words.
 
-Every hit must stay comparable until every window that can hold it has closed. With H cycles of entry overhead, the 8 x CANDIDATE_DEPTH entries bound the decision rate with hits spread evenly over the channels at about 8 x CANDIDATE_DEPTH / (WINDOW / 16 + H) per cycle. One decision per cycle is required at every depth from 2 to 6 for WINDOW up to 64 sixteenths, and the sustained workload runs at WINDOW 64. A single channel alone delivers at most one hit per cycle and is not required to reach that rate.
+Every hit must stay comparable until every window that can hold it has closed. An entry is occupied for WINDOW / 16 + H cycles, where the overhead H is 3 cycles in the RTL (an entry is pushed in E1, decided at S0 after its own window closes, and freed after its own S1), and the occupancy is 4 cycles in all below a WINDOW of 16. The 8 x CANDIDATE_DEPTH entries therefore bound the decision rate with hits spread evenly over the channels at 8 x CANDIDATE_DEPTH / (WINDOW / 16 + H) per cycle. Busy keeps one entry per channel free for a hit that may be on the pins, so with hits offered on every channel in every cycle the rate is nearer 8 x (CANDIDATE_DEPTH - 1) / (WINDOW / 16 + H).
+
+.. list-table:: Decision-rate bound in decisions per cycle
+   :header-rows: 1
+
+   * - WINDOW (sixteenths)
+     - 0
+     - 64
+     - 128
+     - 192
+     - 256
+     - 1024
+   * - depth 2
+     - 4.0
+     - 2.29
+     - 1.45
+     - 1.07
+     - 0.84
+     - 0.24
+   * - depth 4
+     - 8.0
+     - 4.57
+     - 2.91
+     - 2.13
+     - 1.68
+     - 0.48
+   * - depth 6
+     - 12.0
+     - 6.86
+     - 4.36
+     - 3.20
+     - 2.53
+     - 0.72
+
+One decision per cycle is required at every depth from 2 to 6 for WINDOW up to 64 sixteenths, and the sustained workload runs at WINDOW 64. Unit simulations of the front end with hits on every channel in every cycle kept one decision per cycle up to a WINDOW of 80 at depth 2, 320 at depth 4 and 576 at depth 6. A single channel alone delivers at most one hit per cycle and is not required to reach that rate.
 
 Flow control
 ------------
@@ -217,6 +251,11 @@ Port budgets
      - met only when the SRAM clock leads the pin registers by about 1 ns, which also widens the read path to about 2.3 ns
 
 Budgets count from the mean clock arrival at the registers.
+
+Size
+----
+
+The size is the synthesized netlist's logic cell count, buffers and tie cells aside (signoff's ``logic_cells``). The plan estimated about 31,000 cells at a candidate depth of 4. The trial synthesis (runs, Trial synthesis and candidate depth) gave 36,656 cells at depth 2, 46,679 at depth 4 and 55,582 at depth 6, about 4,700 cells for each further entry per channel. Depth 2 comes nearest the estimate, so CANDIDATE_DEPTH is 2 and the planned size is about 36,700 logic cells. The tie cells for the macros' unused BIST and mask pins and the fanout buffers on reset and scan_en are reported beside it.
 
 Floorplan
 ---------
