@@ -3,7 +3,7 @@ ROOT := $(abspath .)
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all lint bench check ci clean
+.PHONY: all lint check ci clean
 
 all: lint bench
 
@@ -17,6 +17,9 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	  +define+FUNCTIONAL $(SRAM_MODEL) tests/models/sg13g2_slgcp_1.v $(RTL_FILES) --top-module ceb
+
+ci:
+	scripts/ci.sh
 
 check:
 	signoff run signoff/ceb.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/check

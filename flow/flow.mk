@@ -1,0 +1,45 @@
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ceb/base
+FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/ceb/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/ceb/base
+FLOW_PLACED ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOW_CORES ?= 8
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+
+.PHONY: flow-synth flow-floorplan flow-place-global flow-place flow-early flow-floorplan-check flow-picture flow-ci flow-clean
+
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan:
+	$(ORFS) floorplan
+
+flow-place-global:
+	$(ORFS) 3_3_place_gp
+
+flow-place:
+	$(ORFS) place
+
+# one mode's constraints on the placed database: names, endpoints, macros, supplies, slow-corner timing
+flow-check-%:
+	@CEB_ODB=$(FLOW_PLACED) CEB_SDC=$(CURDIR)/constraints/ceb_$*.sdc CEB_REPORT=$(FLOW_REPORTS)/check_$*.rpt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_$* > /dev/null; \
+	  status=$$?; grep -s "^FAIL\|^flow check" $(FLOW_LOGS)/check_$*.log | head -40; \
+	  cat $(FLOW_REPORTS)/check_$*.rpt; exit $$status
+
+flow-early:
+	signoff run signoff/ceb.toml --early $(FLOW_PLACED) --out build/ci/signoff -j $(FLOW_CORES)
+
+flow-floorplan-check:
+	openroad -python -exit scripts/check_floorplan.py $(FLOW_PLACED) $(FLOW_RESULTS)/1_synth.odb flow/config.mk
+
+flow-picture:
+	CEB_ODB=$(FLOW_PLACED) CEB_IMAGE=$(CURDIR)/runs/placement.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+flow-ci:
+	scripts/ci_flow.sh
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

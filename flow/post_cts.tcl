@@ -1,0 +1,7 @@
+# port budgets count from the mean arrival of the built tree, so the constraints are read again
+# before the repair that the flow skipped
+set ::clock_tree_built 1
+source $::env(CEB_FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
