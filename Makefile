@@ -9,6 +9,8 @@ all: lint bench
 
 -include tb/tb.mk
 -include flow/flow.mk
+-include reference/reference.mk
+-include tests/tests.mk
 
 SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
