@@ -1,0 +1,543 @@
+`timescale 1ps/1ps
+module ceb_flush_tb;
+  import ceb_pkg::*;
+
+  localparam int RESET_EVT = 1;
+  localparam int RESET_LINK = 2;
+  localparam int RESET_BOTH = 3;
+  localparam int SEQUENCE_LIMIT = 1 << 18;
+
+  // run settings
+  longint evt_period = 8700;
+  longint link_period = 8000;
+  longint slow_period;
+  longint run_time = 20000000;
+  int sweep = 0;
+  int seed = 1;
+  int random_state;
+
+  initial begin
+    void'($value$plusargs("evt_period=%d", evt_period));
+    void'($value$plusargs("link_period=%d", link_period));
+    void'($value$plusargs("time=%d", run_time));
+    void'($value$plusargs("sweep=%d", sweep));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = seed;
+    void'($urandom(random_state));
+    slow_period = (evt_period > link_period) ? evt_period : link_period;
+  end
+
+  // clocks with a little jitter
+  logic clk_evt = 0;
+  logic clk_link = 0;
+
+  initial begin
+    #($urandom_range(0, 8000));
+    forever begin
+      clk_evt = 1;
+      #(evt_period / 2);
+      clk_evt = 0;
+      #(evt_period / 2 + $urandom_range(0, 40) - 20);
+    end
+  end
+
+  initial begin
+    #($urandom_range(0, 8000));
+    forever begin
+      clk_link = 1;
+      #(link_period / 2);
+      clk_link = 0;
+      #(link_period / 2 + $urandom_range(0, 40) - 20);
+    end
+  end
+
+  // design under test
+  logic rst_evt_n = 1;
+  logic rst_link_n = 1;
+  logic evt_reset_n;
+  logic link_reset_n;
+
+  ceb_reset_sync u_evt_reset_sync (
+    .clk         (clk_evt),
+    .reset_in_n  (rst_evt_n),
+    .test_mode   (1'b0),
+    .reset_out_n (evt_reset_n)
+  );
+
+  ceb_reset_sync u_link_reset_sync (
+    .clk         (clk_link),
+    .reset_in_n  (rst_link_n),
+    .test_mode   (1'b0),
+    .reset_out_n (link_reset_n)
+  );
+
+  logic evt_flush_active;
+  logic evt_fifo_clear;
+  logic link_flush_active;
+  logic link_fifo_clear;
+  logic link_output_idle;
+
+  ceb_flush_control u_flush_control (
+    .clk_evt           (clk_evt),
+    .evt_reset_n       (evt_reset_n),
+    .clk_link          (clk_link),
+    .link_reset_n      (link_reset_n),
+    .link_output_idle  (link_output_idle),
+    .evt_flush_active  (evt_flush_active),
+    .evt_fifo_clear    (evt_fifo_clear),
+    .link_flush_active (link_flush_active),
+    .link_fifo_clear   (link_fifo_clear)
+  );
+
+  logic write_valid = 0;
+  logic [63:0] write_data = 0;
+  logic write_ready;
+  logic [63:0] link_evt_data;
+  logic link_evt_valid;
+  logic link_evt_ready = 0;
+
+  ceb_link_fifo u_link_fifo (
+    .clk_evt           (clk_evt),
+    .evt_reset_n       (evt_reset_n),
+    .evt_fifo_clear    (evt_fifo_clear),
+    .evt_flush_active  (evt_flush_active),
+    .write_valid       (write_valid),
+    .write_data        (write_data),
+    .write_ready       (write_ready),
+    .clk_link          (clk_link),
+    .link_reset_n      (link_reset_n),
+    .link_fifo_clear   (link_fifo_clear),
+    .link_flush_active (link_flush_active),
+    .link_evt_data     (link_evt_data),
+    .link_evt_valid    (link_evt_valid),
+    .link_evt_ready    (link_evt_ready),
+    .output_idle       (link_output_idle),
+    .test_mode         (1'b0)
+  );
+
+  logic [31:0] cmd_data = 0;
+  logic cmd_valid = 0;
+  logic cmd_ready;
+  logic read_valid;
+  logic [31:0] read_data;
+  logic read_ready = 0;
+
+  ceb_command_fifo u_command_fifo (
+    .clk_link          (clk_link),
+    .link_reset_n      (link_reset_n),
+    .link_fifo_clear   (link_fifo_clear),
+    .link_flush_active (link_flush_active),
+    .cmd_data          (cmd_data),
+    .cmd_valid         (cmd_valid),
+    .cmd_ready         (cmd_ready),
+    .clk_evt           (clk_evt),
+    .evt_reset_n       (evt_reset_n),
+    .evt_fifo_clear    (evt_fifo_clear),
+    .evt_flush_active  (evt_flush_active),
+    .read_valid        (read_valid),
+    .read_data         (read_data),
+    .read_ready        (read_ready),
+    .test_mode         (1'b0)
+  );
+
+  // random start state of every control flop, pointer and word
+  initial begin
+    #1;
+    u_flush_control.evt_blocked = $urandom;
+    u_flush_control.evt_cleared = $urandom;
+    u_flush_control.evt_flush_active = $urandom;
+    u_flush_control.link_blocked = $urandom;
+    u_flush_control.link_cleared = $urandom;
+    u_flush_control.link_flush_active = $urandom;
+    u_flush_control.evt_settle = $urandom;
+    u_flush_control.link_settle = $urandom;
+    u_flush_control.u_link_phase_sync.sync_stage1 = $urandom;
+    u_flush_control.u_link_phase_sync.sync_stage2 = $urandom;
+    u_flush_control.u_evt_phase_sync.sync_stage1 = $urandom;
+    u_flush_control.u_evt_phase_sync.sync_stage2 = $urandom;
+    u_evt_reset_sync.sync_stage1 = $urandom;
+    u_evt_reset_sync.sync_stage2 = $urandom;
+    u_link_reset_sync.sync_stage1 = $urandom;
+    u_link_reset_sync.sync_stage2 = $urandom;
+    u_link_fifo.write_pointer = $urandom;
+    u_link_fifo.write_gray = $urandom;
+    u_link_fifo.write_gray_published = $urandom;
+    u_link_fifo.read_pointer = $urandom;
+    u_link_fifo.read_gray = $urandom;
+    u_link_fifo.link_evt_valid = $urandom;
+    u_link_fifo.link_evt_data = {$urandom, $urandom};
+    u_link_fifo.u_read_pointer_sync.sync_stage1 = $urandom;
+    u_link_fifo.u_read_pointer_sync.sync_stage2 = $urandom;
+    u_link_fifo.u_write_pointer_sync.sync_stage1 = $urandom;
+    u_link_fifo.u_write_pointer_sync.sync_stage2 = $urandom;
+    u_command_fifo.write_pointer = $urandom;
+    u_command_fifo.write_gray = $urandom;
+    u_command_fifo.write_gray_published = $urandom;
+    u_command_fifo.read_pointer = $urandom;
+    u_command_fifo.read_gray = $urandom;
+    u_command_fifo.u_read_pointer_sync.sync_stage1 = $urandom;
+    u_command_fifo.u_read_pointer_sync.sync_stage2 = $urandom;
+    u_command_fifo.u_write_pointer_sync.sync_stage1 = $urandom;
+    u_command_fifo.u_write_pointer_sync.sync_stage2 = $urandom;
+  end
+
+  for (genvar word = 0; word < LINK_FIFO_DEPTH; word++) begin : gen_link_word
+    initial #1 u_link_fifo.gen_word[word].word_data = {$urandom, $urandom};
+  end
+
+  for (genvar word = 0; word < COMMAND_FIFO_DEPTH; word++) begin : gen_command_word
+    initial #1 u_command_fifo.gen_word[word].word_data = $urandom;
+  end
+
+  // the synchronizer model must have found both phase crossings by name
+  initial begin
+    #1;
+    if (!u_flush_control.u_link_phase_sync.phase_wire || !u_flush_control.u_evt_phase_sync.phase_wire) begin
+      fail("flush phase synchronizers not found");
+    end
+  end
+
+  // pointer clears seen by each side
+  int evt_generation = 0;
+  int link_generation = 0;
+
+  always @(posedge clk_evt) begin
+    if (evt_fifo_clear) evt_generation <= evt_generation + 1;
+  end
+
+  always @(posedge clk_link) begin
+    if (link_fifo_clear) link_generation <= link_generation + 1;
+  end
+
+  int errors = 0;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors < 20) $display("ERROR %0t: %s", $time, message);
+  endtask
+
+  // every word carries its sequence number and its complement (link words
+  // {seq, ~seq}, command words {seq[15:0], ~seq[15:0]}). the generation of
+  // the writing side is recorded for each sequence number.
+  int link_write_seq = 0;
+  int link_word_generation [SEQUENCE_LIMIT];
+  int command_write_seq = 0;
+  int command_word_generation [SEQUENCE_LIMIT];
+  int write_percent = 70;
+  int ready_percent = 60;
+  int command_percent = 40;
+  int read_percent = 50;
+
+  initial begin
+    for (int i = 0; i < SEQUENCE_LIMIT; i++) begin
+      link_word_generation[i] = -1;
+      command_word_generation[i] = -1;
+    end
+  end
+
+  // link word writer and command reader
+  always @(posedge clk_evt) begin
+    if (write_valid && write_ready) begin
+      if (link_write_seq >= SEQUENCE_LIMIT) begin
+        fail("link sequence limit reached, shorten the run");
+        $finish;
+      end
+      link_word_generation[link_write_seq] = evt_generation;
+      link_write_seq = link_write_seq + 1;
+    end
+    if (!write_valid || write_ready) begin
+      write_valid <= ($urandom_range(0, 99) < write_percent);
+      write_data <= {link_write_seq[31:0], ~link_write_seq[31:0]};
+    end
+    read_ready <= ($urandom_range(0, 99) < read_percent);
+  end
+
+  // command writer and link reader
+  always @(posedge clk_link) begin
+    if (cmd_valid && cmd_ready) begin
+      if (command_write_seq >= SEQUENCE_LIMIT) begin
+        fail("command sequence limit reached, shorten the run");
+        $finish;
+      end
+      command_word_generation[command_write_seq] = link_generation;
+      command_write_seq = command_write_seq + 1;
+    end
+    if (!cmd_valid || cmd_ready) begin
+      cmd_valid <= ($urandom_range(0, 99) < command_percent);
+      cmd_data <= {command_write_seq[15:0], ~command_write_seq[15:0]};
+    end
+    link_evt_ready <= ($urandom_range(0, 99) < ready_percent);
+  end
+
+  // checking starts once both resets were applied and a flush has ended
+  logic evt_applied = 0;
+  logic link_applied = 0;
+  logic checking = 0;
+
+  always @(negedge rst_evt_n) evt_applied = 1;
+  always @(negedge rst_link_n) link_applied = 1;
+
+  always @(posedge clk_evt) begin
+    if (evt_applied && link_applied && rst_evt_n && rst_link_n && !evt_flush_active && !link_flush_active
+        && evt_generation > 0 && link_generation > 0) begin
+      checking <= 1;
+    end
+  end
+
+  // link words
+  int link_last_seq = -1;
+  int link_required_generation = 0;
+  int link_words = 0;
+  logic link_flush_seen = 1;
+  logic link_flush_previous = 1;
+  logic link_valid_previous = 0;
+  logic link_ready_previous = 0;
+  logic [63:0] link_data_previous;
+  logic link_reset_seen = 0;
+
+  always @(negedge rst_link_n) link_reset_seen = 1;
+
+  always @(posedge clk_link) begin
+    if (evt_flush_active || link_flush_active || !rst_evt_n || !rst_link_n) link_flush_seen = 1;
+    if (link_flush_previous && !link_flush_active) link_required_generation = evt_generation;
+    link_flush_previous = link_flush_active;
+
+    if (checking && link_valid_previous && !link_ready_previous && !link_reset_seen) begin
+      if (!link_evt_valid || link_evt_data != link_data_previous) fail("link word changed before it was taken");
+    end
+
+    if (checking && link_evt_valid && link_evt_ready) begin
+      int seq;
+      seq = int'(link_evt_data[63:32]);
+      link_words++;
+      if (link_evt_data[31:0] != ~link_evt_data[63:32]) begin
+        fail($sformatf("link word corrupt %h", link_evt_data));
+      end else if (seq < 0 || seq >= SEQUENCE_LIMIT || link_word_generation[seq] < 0) begin
+        fail($sformatf("link word %0d never written", seq));
+      end else begin
+        if (link_word_generation[seq] < link_required_generation) begin
+          fail($sformatf("link word %0d from before the flush appeared", seq));
+        end
+        if (seq <= link_last_seq) begin
+          fail($sformatf("link word %0d after %0d", seq, link_last_seq));
+        end
+        if (!link_flush_seen && link_last_seq >= 0 && seq != link_last_seq + 1) begin
+          fail($sformatf("link word %0d lost before %0d without a flush", link_last_seq + 1, seq));
+        end
+      end
+      link_last_seq = seq;
+      link_flush_seen = 0;
+    end
+
+    link_valid_previous = link_evt_valid;
+    link_ready_previous = link_evt_ready;
+    link_data_previous = link_evt_data;
+    link_reset_seen = !rst_link_n;
+  end
+
+  // command words
+  int command_last_seq = -1;
+  int command_required_generation = 0;
+  int command_words = 0;
+  logic command_flush_seen = 1;
+  logic evt_flush_previous = 1;
+
+  always @(posedge clk_evt) begin
+    if (evt_flush_active || link_flush_active || !rst_evt_n || !rst_link_n) command_flush_seen = 1;
+    if (evt_flush_previous && !evt_flush_active) command_required_generation = link_generation;
+    evt_flush_previous = evt_flush_active;
+
+    if (checking && read_valid && read_ready) begin
+      int seq;
+      int full_seq;
+      seq = int'(read_data[31:16]);
+      command_words++;
+      // the newest written word with these 16 bits
+      full_seq = command_write_seq - 1 - ((command_write_seq - 1 - seq) & 16'hFFFF);
+      if (read_data[15:0] != ~read_data[31:16]) begin
+        fail($sformatf("command word corrupt %h", read_data));
+      end else if (full_seq < 0 || command_word_generation[full_seq] < 0) begin
+        fail($sformatf("command word %0d never written", full_seq));
+      end else begin
+        if (command_word_generation[full_seq] < command_required_generation) begin
+          fail($sformatf("command word %0d from before the flush appeared", full_seq));
+        end
+        if (full_seq <= command_last_seq) begin
+          fail($sformatf("command word %0d after %0d", full_seq, command_last_seq));
+        end
+        if (!command_flush_seen && command_last_seq >= 0 && full_seq != command_last_seq + 1) begin
+          fail($sformatf("command word %0d lost without a flush", command_last_seq + 1));
+        end
+      end
+      command_last_seq = full_seq;
+      command_flush_seen = 0;
+    end
+  end
+
+  // ports closed in reset and flush
+  always @(posedge clk_evt) begin
+    if (checking && evt_flush_active && write_ready) fail("write_ready during an evt flush");
+    if (checking && evt_flush_active && read_valid) fail("command read_valid during an evt flush");
+  end
+
+  always @(posedge clk_link) begin
+    if (checking && link_flush_active && cmd_ready) fail("cmd_ready during a link flush");
+  end
+
+  // sampled at the falling edge, checked 1 ps later
+  always @(negedge clk_link) begin
+    logic asserted;
+    asserted = !rst_link_n;
+    #1;
+    if (checking && asserted && (cmd_ready || link_evt_valid)) fail("link port open while rst_link_n is asserted");
+  end
+
+  always @(negedge clk_evt) begin
+    logic asserted;
+    asserted = !rst_evt_n;
+    #1;
+    if (checking && asserted && !evt_flush_active) fail("evt side open while rst_evt_n is asserted");
+  end
+
+  // flush length is counted from the later release, or from the last cycle
+  // in which a word waited on the link, whichever is later
+  longint later_release = 0;
+  longint held_until = 0;
+  logic measuring = 0;
+  real longest = 0;
+  int flushes = 0;
+
+  always @(posedge rst_evt_n) begin
+    later_release = $time;
+    measuring = checking;
+  end
+
+  always @(posedge rst_link_n) begin
+    later_release = $time;
+    measuring = checking;
+  end
+
+  always @(negedge rst_evt_n or negedge rst_link_n) measuring = 0;
+
+  always @(posedge clk_link) begin
+    if (link_flush_active && link_evt_valid) held_until = $time;
+  end
+
+  always @(negedge evt_flush_active or negedge link_flush_active) begin
+    #1;
+    if (measuring && !evt_flush_active && !link_flush_active && rst_evt_n && rst_link_n) begin
+      real cycles;
+      longint start;
+      start = (held_until > later_release) ? held_until : later_release;
+      cycles = real'($time - start) / real'(slow_period);
+      flushes++;
+      if (cycles > longest) longest = cycles;
+      if (cycles > 12.0) fail($sformatf("flush ended %0.2f slow cycles after the later release", cycles));
+      measuring = 0;
+    end
+  end
+
+  // resets alone or together, at minimum length or longer
+  task automatic pulse_reset(int which, int cycles);
+    fork
+      if (which != RESET_LINK) begin
+        rst_evt_n = 0;
+        #(evt_period * cycles + $urandom_range(0, 200));
+        rst_evt_n = 1;
+      end
+      if (which != RESET_EVT) begin
+        if (which == RESET_BOTH) #($urandom_range(0, 30000));
+        rst_link_n = 0;
+        #(link_period * cycles + $urandom_range(0, 200));
+        rst_link_n = 1;
+      end
+    join
+  endtask
+
+  // stimulus
+  int link_words_at_end;
+  int command_words_at_end;
+
+  initial begin
+    #2;
+
+    // random start state, then each reset in turn
+    #($urandom_range(1000, 200000));
+    if ($urandom_range(0, 1)) begin
+      pulse_reset(RESET_EVT, 2);
+      #($urandom_range(0, 300000));
+      pulse_reset(RESET_LINK, 2);
+    end else begin
+      pulse_reset(RESET_LINK, 2);
+      #($urandom_range(0, 300000));
+      pulse_reset(RESET_EVT, 2);
+    end
+
+    if (sweep != 0) begin
+      // one reset alone at minimum length, asserted in 100 ps steps across a period of the other clock
+      longint other_period;
+      other_period = (sweep == RESET_EVT) ? link_period : evt_period;
+      for (longint offset = 0; offset < other_period; offset += 100) begin
+        if (sweep == RESET_EVT) @(posedge clk_link);
+        else @(posedge clk_evt);
+        #(offset);
+        pulse_reset(sweep, 2);
+        #($urandom_range(400000, 600000));
+      end
+    end else begin
+      while ($time < run_time) begin
+        int gap;
+        int which;
+        int choice;
+        choice = $urandom_range(0, 9);
+        if (choice < 5) gap = $urandom_range(0, 150000);
+        else gap = $urandom_range(150000, 3000000);
+        which = $urandom_range(RESET_EVT, RESET_BOTH);
+
+        // sometimes just after a flush ends
+        if (choice == 0) begin
+          wait (!evt_flush_active && !link_flush_active);
+          gap = $urandom_range(0, 60000);
+        end
+
+        // sometimes just after one side has left its flush, mostly on that side
+        if (choice == 1 || choice == 2) begin
+          wait (evt_flush_active || link_flush_active);
+          if (choice == 1) @(negedge link_flush_active);
+          else @(negedge evt_flush_active);
+          gap = $urandom_range(0, 40000);
+          which = (choice == 1) ? RESET_LINK : RESET_EVT;
+          if ($urandom_range(0, 3) == 0) which = $urandom_range(RESET_EVT, RESET_BOTH);
+        end
+
+        #(gap);
+        pulse_reset(which, ($urandom_range(0, 2) == 0) ? $urandom_range(3, 8) : 2);
+        write_percent = $urandom_range(20, 100);
+        ready_percent = $urandom_range(10, 100);
+        command_percent = $urandom_range(10, 100);
+        read_percent = $urandom_range(10, 100);
+      end
+    end
+
+    // both FIFOs must carry words again after the last flush
+    link_words_at_end = link_words;
+    command_words_at_end = command_words;
+    #(2000000);
+    if (evt_flush_active || link_flush_active) fail("flush still active 2 us after the last release");
+    if (link_words == link_words_at_end) fail("no link word after the last flush");
+    if (command_words == command_words_at_end) fail("no command word after the last flush");
+    $display("RESULT seed=%0d errors=%0d flushes=%0d longest=%0.2f link_words=%0d command_words=%0d",
+             seed, errors, flushes, longest, link_words, command_words);
+    $finish;
+  end
+
+  // a flush that never ends stops the stimulus
+  initial begin
+    #2;
+    #(run_time + 200000000);
+    fail("timeout");
+    $display("RESULT seed=%0d errors=%0d timeout", seed, errors);
+    $finish;
+  end
+
+endmodule
