@@ -121,7 +121,7 @@ fe_busy[k] is a register output. It is high while any of the following holds:
 * channel k's candidate queue could not hold another hit beyond those already taken and one more that may be on the pins;
 * channel k's buffer could overwrite a record that is still needed (a pending candidate, a queued event's record or the record being read).
 
-Every hit that is taken is decided on. No taken hit is lost or overwritten before its event has been read.
+Every hit that is taken is decided on. No taken hit is lost or overwritten before its event has been read. The buffer condition holds channel k busy once only 2 free buffer slots would be left before the oldest record still needed, counting the hits in flight.
 
 Coincidence matching
 --------------------
@@ -322,12 +322,12 @@ Addresses are word addresses. Writes to read-only and unused addresses are ignor
      - 0
      - snapshot copies of 0x020 to 0x034
 
-Counters are 32 bits wide and wrap. A claimed candidate is neither accepted nor rejected. The snapshot takes every counter and the timebase from one and the same cycle.
+Counters are 32 bits wide and wrap. A claimed candidate is neither accepted nor rejected. The snapshot takes every counter and the timebase from one and the same cycle s, the value that SNAP_TIME_LOW and SNAP_TIME_HIGH then hold. HITS and DROPS count a hit two cycles after it is presented, so the snapshot holds the hits taken and dropped in cycles up to s - 2. The decoder executes the packet after a SNAPSHOT two cycles after the snapshot cycle at the earliest, so a HISTORY that follows a SNAPSHOT directly reads the buffer in cycle s + 2 or later, and returns every record written up to and including that cycle.
 
 Run and stop
 ------------
 
-After rst_evt_n the block is stopped and idle. It starts in the first cycle in which CTRL.run is 1 and STATUS.idle is 1: the active matching registers are then loaded from the staged ones, STATUS.running rises and fe_busy falls on the enabled channels. Clearing CTRL.run stops the block: every fe_busy rises in the next cycle, the pending candidates are decided as their windows close, and the queued events are completed. STATUS.idle rises when nothing is left. A run bit set again before that takes effect only once the block is idle, so a decision never mixes two configurations, however soon writes follow a stop.
+After rst_evt_n the block is stopped and idle. It starts in the first cycle in which CTRL.run is 1 and STATUS.idle is 1: the active matching registers are then loaded from the staged ones, STATUS.running rises and fe_busy falls on the enabled channels. Clearing CTRL.run stops the block: every fe_busy rises in the next cycle, the pending candidates are decided as their windows close, and the queued events are completed. STATUS.idle rises when nothing is left. fe_busy rises one cycle after the decoder executes the write that clears CTRL.run, and falls one cycle later than that after the write that starts an idle block, which first loads the active copies. A run bit set again before the block is idle takes effect only once the block is idle, so a decision never mixes two configurations, however soon writes follow a stop.
 
 Resets and flushes
 ------------------

@@ -53,6 +53,8 @@ module ceb_tb;
   localparam int REQUEST_EVT_EDGES = 6;
   // clk_evt edges from taking a hit to its buffer write, for history reads
   localparam int HISTORY_WRITE_DELAY = 8;
+  // a HISTORY packet right behind a SNAPSHOT is decoded in the next cycle and reads in the one after
+  localparam int HISTORY_AFTER_SNAPSHOT = 2;
   // clk_evt edges without other hits before an event whose latency is checked
   localparam int ISOLATION_EDGES = 30;
   // events that a flush of the link FIFO may take with it
@@ -64,6 +66,13 @@ module ceb_tb;
   localparam int BLOCKED_COMMANDS_MAX = 8;
   // the n-th hit taken on a channel after rst_evt_n is written at buffer address n mod 512
   localparam int BUFFER_DEPTH = 512;
+  // a hit taken at the edge that ends cycle n is counted in cycle n + 1, so a snapshot in cycle s
+  // holds the hits and drops of cycles up to s - 2
+  localparam int SNAPSHOT_LAG = 1;
+  // buffer slots left free in front of a record that is still needed
+  localparam int BUFFER_RESERVE = 2;
+  // read-back words that leave room in the link FIFO for exactly the two header words of the next event
+  localparam int PROTECT_READBACKS = 16;
 
   localparam int MAX_GENERATIONS = 256;
   localparam int MAX_SLOTS = 512;
@@ -179,13 +188,16 @@ module ceb_tb;
   int unsigned hit_rate [8];
   int burst_left [8];
   bit access_all_channels = 0;
+  bit hold_valid = 0;
+  int hold_valid_after = 0;
   int script_cycle [$];
   int script_channel [$];
   int script_fine [$];
   int script_energy [$];
-  bit script_drop [$];
+  int script_drop [$];
   int script_base = 0;
   int expect_taken [8];
+  int fine_fixed [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
 
   // taken hits in order of time, then channel
   int hit_cycle [$];
@@ -319,6 +331,9 @@ module ceb_tb;
   int ex_gen = -1;
 
   // latency figures
+  int largest_event = 0;
+  int snapshots_exact = 0;
+  int engine_held = 0;
   int latency_checked = 0;
   int latency_worst_edges = -1;
 
@@ -491,6 +506,11 @@ module ceb_tb;
       epoch_after_command = -1;
     end
 
+    if (hold_valid && !evt_in_reset && !link_in_reset) begin
+      if (hold_valid_after > 0) hold_valid_after--;
+      else hold_valid = 0;
+    end
+
     edge_taken.push_back(hit_cycle.size());
     edge_ready_low.push_back(ready_low_total);
     edge_commands.push_back(commands_sent);
@@ -509,6 +529,7 @@ module ceb_tb;
         expect_taken[k] = 0;
         energy[14*k +: 14] = 14'(random32());
         fine[4*k +: 4] = 4'(random32());
+        if (fine_fixed[k] >= 0) fine[4*k +: 4] = 4'(fine_fixed[k]);
         if (burst_left[k] > 0) begin
           valid[k] = 1'b1;
           burst_left[k]--;
@@ -516,7 +537,7 @@ module ceb_tb;
           valid[k] = 1'b1;
         end
       end
-      if (access_all_channels) valid = 8'hFF;
+      if (access_all_channels || hold_valid) valid = 8'hFF;
       while (script_cycle.size() > 0 && script_base + script_cycle[0] <= evt_cycle + 1) begin
         int k;
         k = script_channel[0];
@@ -524,7 +545,7 @@ module ceb_tb;
           valid[k] = 1'b1;
           fine[4*k +: 4] = 4'(script_fine[0]);
           energy[14*k +: 14] = 14'(script_energy[0]);
-          expect_taken[k] = script_drop[0] ? 2 : 1;
+          expect_taken[k] = script_drop[0] == 0 ? 1 : script_drop[0] == 1 ? 2 : 0;
         end else begin
           fail("directed hit scheduled in the past");
         end
@@ -848,6 +869,7 @@ module ceb_tb;
         fail("events arrived but the timebase was not found");
         break;
       end
+      if (ex_size[expected_index] > largest_event) largest_event = ex_size[expected_index];
       if (!rx_event_partial[r] && size != ex_size[expected_index] + 2) begin
         fail($sformatf("event %0d has %0d words, expected %0d", number, size, ex_size[expected_index] + 2));
         mismatches++;
@@ -959,7 +981,16 @@ module ceb_tb;
         captured[e.slot] = word[31:0];
         captured_valid[e.slot] = 1;
       end
-      RB_HISTORY: check_history(word, e);
+      RB_HISTORY: begin
+        if (e.block != 0) begin
+          marked_word.push_back(word[31:0]);
+          marked_channel.push_back(e.channel);
+          marked_address.push_back(e.address);
+          marked_slot.push_back(e.slot);
+        end else begin
+          check_history(word, e);
+        end
+      end
       RB_HISTORY_BLOCK: begin
         int b = e.block;
         int g = block_gen[b];
@@ -996,6 +1027,50 @@ module ceb_tb;
   int history_contested = 0;
   int history_new = 0;
 
+  // history reads right behind a SNAPSHOT, judged once the snapshot time has been read
+  logic [31:0] marked_word [$];
+  int marked_channel [$];
+  int marked_address [$];
+  int marked_slot [$];
+  int marked_met = 0;
+  int marked_missed = 0;
+
+  function automatic void history_marked(int channel, int address, int slot);
+    void'(command(header(OP_SNAPSHOT, next_tag(), 0)));
+    history_read(channel, address);
+    readback_queue[readback_queue.size() - 1].block = 1;
+    readback_queue[readback_queue.size() - 1].slot = slot;
+    read_capture(SNAP_BASE + 'h13, slot);
+  endfunction
+
+  // a read in cycle c returns the newest record taken up to cycle c - 1, the one written in cycle c included
+  function automatic void check_marked_history();
+    int g = gen_now;
+    while (marked_word.size() > 0) begin
+      int slot = marked_slot.pop_front();
+      int channel = marked_channel.pop_front();
+      int address = marked_address.pop_front();
+      logic [31:0] word = marked_word.pop_front();
+      int read_cycle;
+      int newest = -1;
+      if (!captured_valid[slot]) begin
+        fail("snapshot time of a history read missing");
+        continue;
+      end
+      read_cycle = int'(captured[slot]) + HISTORY_AFTER_SNAPSHOT;
+      for (int i = epoch_first[gen_first_epoch[g]]; i < hit_cycle.size(); i++)
+        if (hit_channel[i] == channel && hit_slot[i] == address && hit_cycle[i] - gen_offset[g] <= read_cycle - 1) newest = i;
+      if (newest < 0) continue;
+      if (hit_cycle[newest] - gen_offset[g] == read_cycle - 1) marked_met++;
+      for (int i = newest + 1; i < hit_cycle.size(); i++)
+        if (hit_channel[i] == channel && hit_slot[i] == address && hit_cycle[i] - gen_offset[g] == read_cycle) marked_missed++;
+      checks++;
+      if (word !== record_of(newest))
+        fail($sformatf("history read of channel %0d address %0d in cycle %0d returned %08h, expected %08h, taken in cycle %0d",
+                       channel, address, read_cycle, word, record_of(newest), hit_cycle[newest] - gen_offset[g]));
+    end
+  endfunction
+
   function automatic void check_history(logic [63:0] word, readback_t e);
     int sent = command_sent_cycle[e.command];
     bit matched = 0;
@@ -1015,7 +1090,10 @@ module ceb_tb;
       if (word[31:0] == record_of(i)) matched = 1;
       break;
     end
-    if (contested) history_contested++;
+    if (contested) begin
+      history_contested++;
+      fail($sformatf("history read of channel %0d address %0d met a write without a snapshot to place it", e.channel, e.address));
+    end
     checks++;
     if (!matched && defined)
       fail($sformatf("history read-back %016h matches no record written at channel %0d address %0d", word, e.channel, e.address));
@@ -1115,6 +1193,21 @@ module ceb_tb;
     endcase
   endfunction
 
+  // a hit dropped at the edge that ends cycle n counts from cycle 0 of its generation on
+  function automatic int drops_before(int g, int channel, int last_edge);
+    int count = 0;
+    for (int i = 0; i < drop_cycle.size(); i++)
+      if (drop_gen[i] == g && drop_channel[i] == channel && drop_cycle[i] >= gen_offset[g] && drop_cycle[i] <= last_edge) count++;
+    return count;
+  endfunction
+
+  function automatic int hits_before(int g, int channel, int last_edge);
+    int count = 0;
+    for (int i = epoch_first[gen_first_epoch[g]]; i < hit_cycle.size(); i++)
+      if (hit_channel[i] == channel && hit_cycle[i] <= last_edge) count++;
+    return count;
+  endfunction
+
   // reads whose values the bench knows while the block is quiet
   function automatic void read_known(int address);
     int g = gen_now;
@@ -1124,8 +1217,10 @@ module ceb_tb;
     else if (address == RESTART) read_expect(address, shadow_restart);
     else if (address >= ACTIVE_BASE && address <= ACTIVE_BASE + 4) read_expect(address, config_field(active, address - ACTIVE_BASE + WINDOW));
     else if (address >= HITS_BASE && address < HITS_BASE + 8) read_expect(address, gen_taken[g][address - HITS_BASE]);
-    else if (address >= DROPS_BASE && address < DROPS_BASE + 8)
-      read_range(address, gen_drops[g][address - DROPS_BASE], gen_drops[g][address - DROPS_BASE] + gen_drops_unsure[g][address - DROPS_BASE]);
+    else if (address >= DROPS_BASE && address < DROPS_BASE + 8) begin
+      if (gen_offset_known[g]) read_expect(address, drops_before(g, address - DROPS_BASE, evt_cycle));
+      else read_range(address, gen_drops[g][address - DROPS_BASE], gen_drops[g][address - DROPS_BASE] + gen_drops_unsure[g][address - DROPS_BASE]);
+    end
     else if (address == ACCEPTS || address == REJECTS) begin
       sb_match(g);
       read_expect(address, address == ACCEPTS ? ex_candidate.size() : ex_rejects);
@@ -1288,6 +1383,10 @@ module ceb_tb;
   // each reset for its cycles; hits on every channel in the first clk_evt cycle after the releases
   task automatic pulse_resets(bit evt, bit link, real evt_cycles, real link_cycles);
     off_edge();
+    if (!file_mode) begin
+      hold_valid = 1;
+      hold_valid_after = RESET_SYNC_EDGES + 8;
+    end
     fork
       if (evt) begin
         assert_evt_reset();
@@ -1415,13 +1514,11 @@ module ceb_tb;
     return {captured[base + 'h14][15:0], captured[base + 'h13]};
   endfunction
 
-  // the snapshot holds every counter from one cycle: find the counter delay that fits all channels
+  // the snapshot in cycle s holds the hits and drops of cycles up to s - 1 - SNAPSHOT_LAG on every channel
   function automatic void check_snapshot(int base);
     int g = gen_now;
-    int end_edge;
-    int hit_delay = -9;
-    int drop_delay = -9;
-    bit unsure = 0;
+    int last_edge;
+    int wrong = 0;
     for (int a = 0; a <= 'h14; a++) if (!captured_valid[base + a]) begin
       fail("snapshot read-back missing");
       return;
@@ -1430,33 +1527,22 @@ module ceb_tb;
       fail("snapshot checked before the timebase is known");
       return;
     end
-    end_edge = int'(captured_time(base)) + gen_offset[g];
-    if (end_edge < command_sent_cycle[snapshot_index[base]]) fail("snapshot taken before its command arrived");
-    for (int k = 0; k < 8; k++) if (gen_drops_unsure[g][k] != 0) unsure = 1;
-    for (int delay = -1; delay <= 6; delay++) begin
-      int hits [8];
-      int drops [8];
-      bit hits_match = 1;
-      bit drops_match = 1;
-      for (int k = 0; k < 8; k++) begin
-        hits[k] = 0;
-        drops[k] = 0;
+    last_edge = int'(captured_time(base)) + gen_offset[g] - 1 - SNAPSHOT_LAG;
+    if (last_edge + 1 + SNAPSHOT_LAG < command_sent_cycle[snapshot_index[base]]) fail("snapshot taken before its command arrived");
+    for (int k = 0; k < 8; k++) begin
+      int hits = hits_before(g, k, last_edge);
+      int drops = drops_before(g, k, last_edge);
+      checks++;
+      if (captured[base + k] != hits) begin
+        wrong++;
+        fail($sformatf("SNAP_HITS[%0d] is %0d at timebase %0d, expected %0d", k, captured[base + k], captured_time(base), hits));
       end
-      for (int i = epoch_first[gen_first_epoch[g]]; i < hit_cycle.size(); i++)
-        if (hit_cycle[i] + delay <= end_edge - 1) hits[hit_channel[i]]++;
-      for (int i = 0; i < drop_cycle.size(); i++)
-        if (drop_gen[i] == g && drop_sure[i] && drop_cycle[i] + delay <= end_edge - 1) drops[drop_channel[i]]++;
-      for (int k = 0; k < 8; k++) begin
-        if (captured[base + k] != hits[k]) hits_match = 0;
-        if (captured[base + 8 + k] != drops[k]) drops_match = 0;
+      if (captured[base + 8 + k] != drops) begin
+        wrong++;
+        fail($sformatf("SNAP_DROPS[%0d] is %0d at timebase %0d, expected %0d", k, captured[base + 8 + k], captured_time(base), drops));
       end
-      if (hits_match && hit_delay == -9) hit_delay = delay;
-      if (drops_match && drop_delay == -9) drop_delay = delay;
     end
-    checks++;
-    if (hit_delay == -9) fail("SNAP_HITS do not match the hits taken up to any one cycle");
-    if (drop_delay == -9 && !unsure) fail("SNAP_DROPS do not match the hits dropped up to any one cycle");
-    $display("snapshot at timebase %0d: hit counters lag the port by %0d, drop counters by %0d cycles", captured_time(base), hit_delay, drop_delay);
+    if (wrong == 0) snapshots_exact++;
   endfunction
 
   function automatic void print_figure(string name, longint count, longint cycles);
@@ -1727,6 +1813,83 @@ module ceb_tb;
     return evt_cycle;
   endfunction
 
+  // scripted hits, in order of their cycles
+  // outcome 0: the hit must be taken, 1: dropped, 2: either
+  function automatic void script_hit(int cycle, int channel, int fine, int energy, int outcome = 0);
+    script_cycle.push_back(cycle);
+    script_channel.push_back(channel);
+    script_fine.push_back(fine);
+    script_energy.push_back(energy);
+    script_drop.push_back(outcome);
+  endfunction
+
+  function automatic int slot_of_hit(int channel, int cycle);
+    for (int i = hit_cycle.size() - 1; i >= 0; i--)
+      if (hit_channel[i] == channel && hit_cycle[i] == cycle) return hit_slot[i];
+    fail($sformatf("no hit taken on channel %0d at clk_evt edge %0d", channel, cycle));
+    return 0;
+  endfunction
+
+  // snapshots with hits taken and dropped on every channel in the cycles right before the snapshot cycle
+  task automatic snapshot_bursts(int rounds);
+    int latency = -1;
+    int boundary = 0;
+    stop_block(20);
+    configure(make_config(0, 9, 0, 0, 'hFF));
+    start_block();
+    for (int round = 0; round < rounds; round++) begin
+      int base = 128 + 32 * (round % 8);
+      int words;
+      int index;
+      int sent;
+      int last_edge;
+      bit all_channels;
+      stop_hits();
+      wait_quiet(40, 20000);
+      words = rx_words_gen;
+      command_pause = 1;
+      index = command(header(OP_SNAPSHOT, next_tag(), 0));
+      snapshot_index[base] = index;
+      for (int a = 0; a <= 'h14; a++) read_capture(SNAP_BASE + a, base + a);
+      sent = evt_cycle + 12;
+
+      // hits on every channel in the last cycles before the snapshot cycle, two of them taken, and at depth 2
+      // the other two dropped
+      if (latency >= 0) begin
+        int first = round % 2 == 0 ? 2 : 4;
+        script_base = sent + latency - first;
+        for (int c = 0; c < first; c++)
+          for (int k = 0; k < 8; k++) script_hit(c, k, random_range(0, 15), 500 + 8 * c + k, c < 2 ? 0 : 2);
+      end
+      while (evt_cycle < sent) @(posedge clk_evt);
+      command_pause = 0;
+      wait_commands(20000);
+      check_snapshot(base);
+      latency = int'(captured_time(base)) + gen_offset[gen_now] - sent;
+      last_edge = int'(captured_time(base)) + gen_offset[gen_now] - 1;
+      all_channels = 1;
+      for (int k = 0; k < 8; k++) if (hits_before(gen_now, k, last_edge) == hits_before(gen_now, k, last_edge - 1)
+                                      && drops_before(gen_now, k, last_edge) == drops_before(gen_now, k, last_edge - 1)) all_channels = 0;
+      if (all_channels) boundary++;
+
+      // with no hits offered, the other counters are exact as well
+      if (round == 0) begin
+        sb_match(gen_now);
+        checks++;
+        if (captured[base + 'h10] != ex_candidate.size() || captured[base + 'h11] != ex_rejects)
+          fail($sformatf("SNAP_ACCEPTS %0d and SNAP_REJECTS %0d in a quiet block, expected %0d and %0d",
+                         captured[base + 'h10], captured[base + 'h11], ex_candidate.size(), ex_rejects));
+        if (gen_link_flushes[gen_now] == 0 && captured[base + 'h12] != words)
+          fail($sformatf("SNAP_WORDS %0d in a quiet block, expected %0d", captured[base + 'h12], words));
+      end
+    end
+    stop_hits();
+    wait_quiet(40, 20000);
+    $display("snapshots: %0d exact, %0d with a hit or drop on every channel in the cycle before the snapshot, latency %0d clk_evt edges",
+             snapshots_exact, boundary, latency);
+    if (boundary < 2) fail($sformatf("only %0d snapshots met a hit or drop on every channel in the cycle before the snapshot", boundary));
+  endtask
+
   task automatic test_busy();
     config_t long_window = make_config('h800, 9, 0, 0, 'hFF);
     int taken [$];
@@ -1770,6 +1933,8 @@ module ceb_tb;
     read_counters();
     wait_commands(20000);
 
+    snapshot_bursts(9);
+
     // one channel at full rate with a short window and a slow link
     stop_block(20);
     configure(make_config(0, 2, 0, 0, 'hFF));
@@ -1781,6 +1946,21 @@ module ceb_tb;
     hit_rate[0] = 3000;
     wait_evt(620);
     stop_hits();
+    ready_mode = 0;
+    wait_quiet(40, 20000);
+    read_counters();
+    wait_commands(20000);
+
+    // events as large as the candidate queues allow, with a slow link
+    stop_block(20);
+    configure(make_config('h0800, 1, 0, 0, 'hFF));
+    start_block();
+    for (int round = 0; round < 3; round++) begin
+      ready_mode = round == 0 ? 0 : 2;
+      ready_rate = 30000;
+      for (int k = 0; k < 8; k++) burst_left[k] = 10;
+      wait_evt(('h0800 >> 4) + 80);
+    end
     ready_mode = 0;
     wait_quiet(40, 20000);
     read_counters();
@@ -1821,6 +2001,116 @@ module ceb_tb;
     if (accepted < BLOCKED_COMMANDS_MIN || accepted > BLOCKED_COMMANDS_MAX)
       fail($sformatf("%0d command words taken behind a blocked read", accepted));
     $display("%0d command words taken while the link was stalled", accepted);
+  endtask
+
+  // a stalled link with rejects running up to the records of queued events
+  task automatic protect_round(int round, int steps);
+    int blocker = round % 8;
+    int required = blocker ^ 1;
+    int last;
+    int last_read;
+    int checked [$];
+    int target [8];
+    int free_slots [8];
+    int taken_then [8];
+    int start;
+    int stable;
+    bit overrun;
+    last = (round + 3) % 8;
+    for (int j = 0; j < 8; j++) begin
+      int k = (round + 4 + 3 * j) % 8;
+      if (k != blocker && k != required && k != last && checked.size() < steps - 1) checked.push_back(k);
+    end
+    checked.push_back(last);
+
+    stop_hits();
+    ready_mode = 0;
+    wait_quiet(40, 20000);
+    stop_block(20);
+    configure(make_config('h20, 1, 1 << required, 0, 'hFF));
+    start_block();
+
+    // padding rejects, so that the protected records fall on every address mod 4 over the rounds
+    script_base = evt_cycle + 4;
+    for (int pad = 0; pad < 3; pad++)
+      foreach (checked[i])
+        if (pad < (((round + i - gen_slot[checked[i]] - 2) % 4) + 4) % 4) script_hit(16 * pad, checked[i], checked[i], 7);
+    while (script_cycle.size() > 0) @(posedge clk_evt);
+    wait_evt(40);
+
+    // read-backs fill the link FIFO, so that the framer stops inside the first event below
+    ready_mode = 1;
+    wait_evt(20);
+    for (int i = 0; i < PROTECT_READBACKS; i++) read_known(WINDOW);
+    start = evt_cycle;
+    while (commands_sent < commands_queued && evt_cycle - start < 400) @(posedge clk_evt);
+    if (commands_sent < commands_queued) fail("read-backs did not fit into the link FIFO");
+    wait_evt(40);
+
+    // the framer stops after the headers of a full event whose last records, the blocker's, stay in the
+    // blocker's leaf FIFO; the fetcher then stops inside the next event, and the later events, one for
+    // each checked channel, stay queued at steps 0 to 5 behind it
+    script_base = evt_cycle + 4;
+    for (int c = 0; c < 2; c++)
+      for (int k = 0; k < 8; k++) if (k != blocker) script_hit(c, k, (k / 4 == blocker / 4) ? 4 : 0, 100 + 10 * c + k);
+    script_hit(1, blocker, 8, 120);
+    script_hit(2, blocker, 0, 121);
+    script_hit(40, required, 0, 200);
+    script_hit(40, blocker, 0, 201);
+    script_hit(41, blocker, 0, 202);
+    script_hit(52, blocker, 0, 203);
+    script_hit(62, blocker, 0, 204);
+    foreach (checked[i]) begin
+      script_hit(76 + 8 * i, required, 0, 300 + i);
+      script_hit(76 + 8 * i, checked[i], 0, 400 + i);
+      if (i == round % steps) script_hit(76 + 8 * i, blocker, 0, 410 + i);
+    end
+    while (script_cycle.size() > 0) @(posedge clk_evt);
+    wait_evt(60);
+    foreach (checked[i]) target[checked[i]] = slot_of_hit(checked[i], script_base + 76 + 8 * i);
+    target[blocker] = slot_of_hit(blocker, script_base + 76 + 8 * (round % steps));
+    last_read = slot_of_hit(blocker, script_base + 41);
+
+    // the blocker's read engine now waits to send its end-of-event token, and protects its last record
+    // only if that record is still to be read; two rejects keep that record apart from the queued one
+    checked.push_back(blocker);
+
+    // rejects on every checked channel until busy holds
+    foreach (checked[i]) begin
+      fine_fixed[checked[i]] = checked[i];
+      burst_left[checked[i]] = 1000000;
+    end
+    foreach (checked[i]) taken_then[checked[i]] = gen_taken[gen_now][checked[i]];
+    start = evt_cycle;
+    stable = 0;
+    overrun = 0;
+    while (stable < 200 && !overrun && evt_cycle - start < 40000) begin
+      int taken_before = hit_cycle.size();
+      wait_evt(50);
+      stable = hit_cycle.size() == taken_before ? stable + 50 : 0;
+      foreach (checked[i]) if (gen_taken[gen_now][checked[i]] - taken_then[checked[i]] >= BUFFER_DEPTH - 1) overrun = 1;
+    end
+    foreach (checked[i]) begin
+      int k = checked[i];
+      free_slots[k] = BUFFER_DEPTH - 1 - (gen_taken[gen_now][k] - taken_then[k]);
+      checks++;
+      if (k == blocker && (last_read - gen_slot[k] + BUFFER_DEPTH) % BUFFER_DEPTH == BUFFER_RESERVE) begin
+        engine_held++;
+        $display("protect round %0d: channel %0d held by its record still to be read at address %0d", round, k, last_read);
+      end
+      else if (free_slots[k] != BUFFER_RESERVE)
+        fail($sformatf("channel %0d stopped with %0d free buffer slots before its queued record at address %0d, expected %0d",
+                       k, free_slots[k], target[k], BUFFER_RESERVE));
+    end
+    $display("protect round %0d: channels %p held at steps 0 to %0d and %0d, busy after %0d cycles of rejects",
+             round, checked, steps - 1, round % steps, evt_cycle - start);
+    foreach (checked[i]) begin
+      fine_fixed[checked[i]] = -1;
+      burst_left[checked[i]] = 0;
+    end
+    ready_mode = 0;
+    wait_quiet(40, 20000);
+    expect_busy_low(8'hFF, 20);
   endtask
 
   task automatic test_stall();
@@ -1870,6 +2160,10 @@ module ceb_tb;
     ready_mode = 0;
     wait_commands(20000);
     wait_quiet(40, 20000);
+
+    for (int round = 0; round < 8; round++) protect_round(round, 6);
+    $display("%0d of 8 blockers were held by a record still to be read", engine_held);
+    if (engine_held == 0 || engine_held == 8) fail("the blockers' records were all read, or none");
     finish_generation();
     read_counters();
     read_configuration();
@@ -1903,18 +2197,18 @@ module ceb_tb;
     wait_commands(20000);
 
     // reads aimed at the address being written
-    burst_left[2] = 900;
+    burst_left[2] = 100000;
     wait_evt(20);
-    for (int i = 0; i < 64; i++) begin
-      int sent = commands_sent;
-      history_read(2, (gen_slot[2] + (i % 16)) % 512);
-      while (commands_sent == sent) @(posedge clk_link);
+    for (int i = 0; i < 160; i++) begin
+      history_marked(2, (gen_slot[2] + 3 + (i % 20)) % 512, 320 + i);
+      while (commands_sent < commands_queued) @(posedge clk_link);
     end
     wait_commands(20000);
     stop_hits();
     wait_quiet(40, 20000);
-    $display("history reads: %0d met a write to their address, %0d returned the new record", history_contested, history_new);
-    if (history_contested == 0) fail("no history read met a write to its address");
+    check_marked_history();
+    $display("history reads: %0d met the write of their address in their own cycle, %0d the write in the next cycle", marked_met, marked_missed);
+    if (marked_met == 0 || marked_missed == 0) fail("no history read met a write to its address in its own or the next cycle");
 
     // history reads beside fetches on the same channel
     stop_block(20);
@@ -2151,6 +2445,77 @@ module ceb_tb;
     wait_commands(20000);
   endtask
 
+  // a CTRL write right behind a SNAPSHOT, and the clk_evt edges from the snapshot cycle until fe_busy answers
+  task automatic run_write_marked(int run, int slot, output int delay);
+    int start;
+    int answer;
+    logic [7:0] enabled = 8'(staged.enable);
+    wait_commands(20000);
+    if (run != 0) begin
+      sb_epoch_now(staged);
+      active = staged;
+    end
+    void'(command(header(OP_SNAPSHOT, next_tag(), 0)));
+    write_register(CTRL, run);
+    read_capture(SNAP_BASE + 'h13, slot);
+    start = evt_cycle;
+    forever begin
+      @(negedge clk_evt);
+      if (run != 0 ? (fe_busy & enabled) === 8'h00 : fe_busy === 8'hFF) break;
+      if (evt_cycle - start > 400) break;
+    end
+    answer = evt_cycle;
+    wait_commands(20000);
+    if (!captured_valid[slot]) fail("snapshot time of a CTRL write missing");
+    delay = answer - (int'(captured[slot]) + gen_offset[gen_now]);
+  endtask
+
+  // STATUS through a stop, and the cycles of a stop and a start: the stop acts on the write of CTRL.run,
+  // the start in the next cycle, the first in which CTRL.run reads 1
+  task automatic run_control();
+    int first_start;
+    int stop;
+    int second_start;
+    stop_hits();
+    wait_quiet(40, 20000);
+    stop_block(20);
+    configure(make_config('h800, 9, 0, 0, 'hFF));
+    start_block();
+    read_expect(STATUS, 2);
+    script_base = evt_cycle + 4;
+    script_hit(0, 0, 3, 77);
+    wait_evt(20);
+    write_register(CTRL, 0);
+    read_expect(STATUS, 0);
+    wait_commands(20000);
+    wait_evt(('h800 >> 4) + 40);
+    known_stopped = 1;
+    read_expect(STATUS, 1);
+    wait_commands(20000);
+
+    run_write_marked(1, 300, first_start);
+    known_running = 1;
+    read_expect(STATUS, 2);
+    run_write_marked(0, 301, stop);
+    known_stopped = 1;
+
+    // a stopped block stays stopped once idle and drops every hit
+    for (int k = 0; k < 8; k++) hit_rate[k] = 20000;
+    wait_evt(300);
+    stop_hits();
+    wait_evt(10);
+    read_expect(STATUS, 1);
+    read_expect(CTRL, 0);
+    run_write_marked(1, 302, second_start);
+    known_running = 1;
+    read_expect(STATUS, 2);
+    wait_commands(20000);
+    checks++;
+    if (first_start != stop + 1 || second_start != stop + 1)
+      fail($sformatf("fe_busy answered a start %0d and %0d cycles after the snapshot before it, a stop %0d cycles", first_start, second_start, stop));
+    $display("fe_busy answers a stop %0d and a start %0d cycles after a SNAPSHOT right before the CTRL write", stop, first_start);
+  endtask
+
   // stop, matching-register writes and restart with candidates pending
   task automatic test_restart();
     config_t current = make_config('h100, 2, 0, 0, 'hFF);
@@ -2218,6 +2583,7 @@ module ceb_tb;
       read_configuration();
       wait_commands(20000);
     end
+    run_control();
     stop_hits();
     wait_quiet(40, 20000);
     finish_generation();
@@ -2261,8 +2627,8 @@ module ceb_tb;
       "restart": test_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("test %s: %0d clk_evt cycles, %0d words received, %0d checks, %0d latencies checked (worst %0d clk_evt edges)",
-             test_name, evt_cycle, rx_words_total, checks, latency_checked, latency_worst_edges);
+    $display("test %s: %0d clk_evt cycles, %0d words received, %0d checks, largest event %0d records, %0d latencies checked (worst %0d clk_evt edges)",
+             test_name, evt_cycle, rx_words_total, checks, largest_event, latency_checked, latency_worst_edges);
     if (timebase_value.size() != 0) fail($sformatf("%0d timebase reads in generations whose timebase was never found", timebase_value.size()));
     $display("FIGURE cycles %0d", evt_cycle);
     if (errors == 0 && checks > 0) $display("BENCH PASS");
