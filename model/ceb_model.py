@@ -1,6 +1,4 @@
-"""Transaction-level reference model of the ALCESTER-CEB event builder.
-
-Hit times are kept relative to the base of the hit block that carries them,
+"""Hit times are kept relative to the base of the hit block that carries them,
 because the absolute timebase is only known to the testbench.  Every word
 that carries a time is produced for a base of 0 together with the block it
 belongs to, and the testbench adds that block's base.

@@ -13,6 +13,7 @@ SEED ?= 1
 DEPTH ?= default
 EVT_PERIOD_NS ?= 8.70
 ERROR_LIMIT ?= 1
+EXTRA_FLAGS ?=
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TB_FILES := tb/ceb_tb.sv
@@ -23,7 +24,7 @@ MODEL_FILES := $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-MODDUP \
 	-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-	--top-module ceb_tb -j $(TB_THREADS) --timescale 1ns/1ps --output-split 5000
+	--top-module ceb_tb -j $(TB_THREADS) --timescale 1ns/1ps --output-split 5000 $(EXTRA_FLAGS)
 
 define depth_define
 $(if $(filter default,$(1)),,+define+CEB_CANDIDATE_DEPTH=$(1))
