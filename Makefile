@@ -3,7 +3,7 @@ ROOT := $(abspath .)
 BUILD := build
 THREADS ?= 8
 
-.PHONY: all lint check ci clean
+.PHONY: all lint check ci signoff clean
 
 all: lint bench
 
@@ -22,6 +22,13 @@ lint:
 
 ci:
 	scripts/ci.sh
+
+# full rebuild to GDS, then sign-off and the project's own checks
+signoff: flow-final
+	signoff run signoff/ceb.toml --out $(BUILD)/signoff/ceb -j $(THREADS)
+	$(MAKE) crossing-check xcheck
+	$(MAKE) reference-synth reference-bench
+	$(MAKE) reference-compare IHP_NETLIST=$(BUILD)/signoff/ceb/layout/final.v
 
 check:
 	signoff run signoff/ceb.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/check
