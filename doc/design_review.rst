@@ -66,9 +66,9 @@ The plan was reviewed before design work by working concrete cases through it: o
      - The host sends packet A (write WINDOW) and packet B (set CTRL.run). rst_evt_n alone loses A in the command FIFO, and the host, which has not yet read the restart word, sends B. B starts the run with the reset WINDOW, and the later resend of A and B does not restart it.
      - serious
      - after every flush the decoder discards all packets until a RESUME carrying the latest restart number, which the host sends only after reading that restart word
-     - test=reset_evt (commands sent before the restart word is read are not executed)
+     - test=reset_evt (commands sent after a flush and before RESUME are not executed, and a RESUME with a wrong number is ignored)
    * - S2
      - An asynchronous reset of one side's FIFO pointer, which reaches the other side through a different synchronizer than the flush request, can arrive a cycle earlier and make the other side see a non-empty FIFO, so a stale command word is executed or a stale event word is presented.
      - serious
      - the FIFO pointers have no asynchronous reset; each side freezes them and clears them on its own clock only after the other side has acknowledged that its ports are blocked
-     - test=reset_min (resets alone and together in every cycle of a transfer); unit check of the flush with a pointer arriving before the request
+     - ``make crossing-check`` (randomly delayed synchronizer wires with pointers arriving before the flush phase; it fails on a copy whose pointers take an asynchronous reset); test=reset_min
