@@ -60,9 +60,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
-# finishing
+# global route: repair works on the worst 5% of the failing endpoints, because setup reads about
+# 0.6 ns worse here than on extracted wires, and a full repair stalled at -0.67 ns for over 1,000 passes
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export TNS_END_PERCENT = 5
+export MAX_REPAIR_TIMING_ITER = 300
+
+# finishing: fill goes in after the router's antenna repair, which needs free sites for its diodes
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -8,7 +8,7 @@ FLOW_CORES ?= 8
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: flow-synth flow-floorplan flow-place-global flow-place flow-early flow-floorplan-check flow-picture flow-ci flow-clean
+.PHONY: flow-synth flow-floorplan flow-place-global flow-place flow-cts flow-global-route flow-route flow-final flow-layout-picture flow-early flow-floorplan-check flow-picture flow-ci flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -21,6 +21,18 @@ flow-place-global:
 
 flow-place:
 	$(ORFS) place
+
+flow-cts:
+	$(ORFS) cts
+
+flow-global-route:
+	$(ORFS) grt
+
+flow-route:
+	$(ORFS) route
+
+flow-final:
+	$(ORFS) finish
 
 # one mode's constraints on the placed database: names, endpoints, macros, supplies, slow-corner timing
 flow-check-%:
@@ -37,6 +49,11 @@ flow-floorplan-check:
 
 flow-picture:
 	CEB_ODB=$(FLOW_PLACED) CEB_IMAGE=$(CURDIR)/runs/placement.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+# the routed picture is cut to 32 colors, which keeps it near a tenth of its size
+flow-layout-picture:
+	CEB_ODB=$(FLOW_RESULTS)/6_final.odb CEB_IMAGE=$(FLOW_WORK)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl
+	convert $(FLOW_WORK)/layout.png -colors 32 PNG8:$(CURDIR)/runs/layout.png
 
 flow-ci:
 	scripts/ci_flow.sh

@@ -5,3 +5,11 @@ placement_1,3_5 with setup repair,-0.030,-0.048,,,,,repair_timing -setup on the 
 placement_2,1 synthesis,,,,,,1979133,46008 cells including 12838 buffers and inverters; area includes the eight SRAMs
 placement_2,3_3 global placement,-0.763,-6.385,-0.668,,,2133007,CI run; hold is the SRAM A_DIN hold at slow before the tree
 placement_2,3_5 detailed placement with setup repair,-0.010,-0.011,-0.668,0,,2147034,global route trial overflow 0; clk_link +1.616
+route_1,4_1 clock tree before repair,-0.42,,-0.78,,,2323599,flow SDC with propagated clocks and placement parasitics; SRAM clock pins off the tree
+route_1,4_1 clock tree with SRAM branch and repair,-0.017,-0.017,0.021,,,2354177,hold +0.054 slow and +0.021 fast; SRAM clock lead 0.91 to 1.11 ns slow and 0.34 to 0.62 ns fast; 1859 hold buffers
+route_1,5_1 global route try 1,,,,95,,,Metal3 0.5 and Metal5 0.15; stopped with 95 to 106 gcells over capacity at the pin channel mouths
+route_1,5_1 global route try 3,-5.550,-982.14,-1.33,0,,,Metal3 0.3 and Metal5 0.05 before global route; no repair; nets between pin channels go round the column
+route_1,5_1 global route try 4,-0.672,,,0,,,full repair held at -0.672 for over 1000 passes; stopped
+route_1,5_1 global route try 5,-1.410,-226.00,-0.52,0,,2400669,repair on the worst 5% of endpoints reached -0.671 before legalization and 293 antenna diodes
+route_1,5_2 detailed route,,,,0,0,,router reached 0 violations in 26 min on 8 threads; 56 antenna violations then; their diodes found no site among the pre-route fill (DPL-0036) and the step wrote no database
+route_1,5_3 detailed route and fill (second),,,,0,0,2400669,pre-route fill removed and antenna repair skipped on the command line; router 0 violations in 24 min; 54 antenna nets left; no GDS

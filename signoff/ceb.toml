@@ -1,6 +1,9 @@
 include = "signoff/ceb.limits.toml"
 design = "design.json"
 
+# a 3.7 mm2 core with eight macros: the tools get four times their usual time
+patience = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ceb_func.sdc"]
