@@ -2,17 +2,19 @@
 
 ALCESTER-CEB is the coincidence-window event builder of an eight-channel spectroscopy digitizer. It stamps each front-end hit with a coarse time, keeps it in that channel's 512 x 32 SRAM buffer, decides one candidate per clk_evt cycle against a programmable coincidence window with majority, required and veto masks, merges accepted events into timestamp order and sends them as 64-bit words to the readout link through an asynchronous FIFO. Configuration and read-backs travel in-band on the link. The block is implemented flat on IHP SG13G2 at 115 MHz, and the same RTL is synthesized on sky130hd at 80 MHz as a reference.
 
-![placed layout](runs/placement.png)
+![routed layout before finishing, run route_1](runs/layout.png)
 
-**The block is not signed off.** The RTL, bench and flow through placement are complete. The first routed run and the first full sign-off run are still open (see Status).
+**The block is not signed off.** The RTL, bench and flow through placement are complete. The first routed run (route_1) reached a detailed route with no router violations but misses setup by 1.41 ns at global route and stopped before the finishing step, so no GDS and no full sign-off run exist yet (see Status).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_evt setup, slow corner, 5% OCV | 8.70 ns, WNS >= 0 | -0.010 ns after placement and setup repair (target at placement: -0.43 ns) | placement_2, 3f4783c |
+| clk_evt setup, slow corner, 5% OCV | 8.70 ns, WNS >= 0 | -0.010 ns after placement and setup repair (target at placement: -0.43 ns); -0.017 ns after the tree; -1.41 ns at global route | placement_2 (3f4783c), route_1 (RTL of 04fd1f9, flow of 44b9534) |
 | clk_link setup, slow corner | 8.0 ns | +1.616 ns after placement | placement_2, 3f4783c |
-| hold, slow and fast | 0.05 ns uncertainty | not measured on a routed layout yet | |
+| hold, slow and fast | 0.05 ns uncertainty | +0.054 ns slow, +0.021 ns fast after the tree; -0.52 ns fast at global route | route_1 |
+| SRAM clock lead at slow | about 1 ns | 0.91 to 1.11 ns; every macro input holds at both corners | route_1, runs/clock_tree.rst |
+| routing | no overflow, no violation | global route overflow 0; detailed route 0 violations; 54 antenna nets left | route_1, runs/routing.rst |
 | decisions per 1000 cycles | 1000 | 1000 | bench test=workload, signoff bench check |
 | output words per 1000 cycles | 1000 | 1000 | bench test=workload, signoff bench check |
 | accept latency after window close | at most 6 cycles | 3, at most 5 (RTL assertion, never fired) | bench, all runs |
@@ -30,7 +32,7 @@ ALCESTER-CEB is the coincidence-window event builder of an eight-channel spectro
 
 Closed: specification and interface, reference model, RTL at full size, the top-level testbench with mutants and coverage under sign-off, constraints for both modes, the flow through placement with scan, and the sky130 reference with its comparison against the synthesized IHP netlist.
 
-Open: the clock tree, routing and GDS, the full sign-off run, the hand-off views, a scan shift simulation through every chain, and the measurements that sign-off does not make (TopMetal2 spacing, clock-path slew). signoff/pending lists every sign-off item that is not yet met. Known weaknesses are listed below.
+Open: timing at global route (the fetcher's read-address nets run round the SRAM column), antenna repair, the finishing step and GDS, the full sign-off run, the hand-off views, a scan shift simulation through every chain, and the measurements that sign-off does not make (TopMetal2 spacing, clock-path slew). signoff/pending lists every sign-off item that is not yet met. Known weaknesses are listed below.
 
 ## Known weaknesses
 
