@@ -26,7 +26,7 @@ ALCESTER-CEB is the coincidence-window event builder of an eight-channel spectro
 | coverage | 90% lines and branches | passes | signoff --only coverage |
 | static IR drop | 3% per rail | not run yet | |
 | DRC, LVS | clean, no waiver | not run yet | |
-| sky130 reference | same cycle latency, equal word stream | all 12 bench runs pass; 20,788 of 20,788 workload words equal to the synthesized IHP netlist | runs/reference.rst |
+| sky130 reference | same cycle latency, equal word stream | all 12 runs of the bench of 3f4783c pass; 20,788 of 20,788 workload words equal to the synthesized IHP netlist (not yet rerun with the later bench or the final netlist) | runs/reference.rst |
 
 ## Status
 
