@@ -322,7 +322,7 @@ Addresses are word addresses. Writes to read-only and unused addresses are ignor
      - 0
      - snapshot copies of 0x020 to 0x034
 
-Counters are 32 bits wide and wrap. A claimed candidate is neither accepted nor rejected. The snapshot takes every counter and the timebase from one and the same cycle s, the value that SNAP_TIME_LOW and SNAP_TIME_HIGH then hold. HITS and DROPS count a hit two cycles after it is presented, so the snapshot holds the hits taken and dropped in cycles up to s - 2. The decoder executes the packet after a SNAPSHOT two cycles after the snapshot cycle at the earliest, so a HISTORY that follows a SNAPSHOT directly reads the buffer in cycle s + 2 or later, and returns every record written up to and including that cycle.
+Counters are 32 bits wide and wrap. A claimed candidate is neither accepted nor rejected. The snapshot takes every counter and the timebase from one and the same cycle s, the value that SNAP_TIME_LOW and SNAP_TIME_HIGH then hold. HITS and DROPS count a hit two cycles after it is presented, so the snapshot holds the hits taken and dropped in cycles up to s - 2. The decoder executes the packet after a SNAPSHOT two cycles after the snapshot cycle at the earliest, and the fetcher holds a history request for one cycle before it reads. A HISTORY that follows a SNAPSHOT directly therefore reads the buffer in cycle s + 3, or later while its channel's read port is busy, and returns every record written up to and including that cycle.
 
 Run and stop
 ------------

@@ -108,17 +108,21 @@ Selection advances a head pointer and does not free the entry. An entry is freed
    * - F0
      - the read engines are loaded with first address and count
    * - F1
-     - the address is registered at the SRAM pins
+     - each engine sends its first read from its own registers
    * - F2
-     - the SRAM reads, and the data is captured in flops at the pins
+     - the address is registered at the SRAM pins
    * - F3
+     - the SRAM reads, and the data is captured in flops at the pins
+   * - F4
      - the record enters the leaf FIFO of its channel
-   * - F4 to F6
+   * - F5 to F7
      - the three merge levels
-   * - F7
-     - the framer registers the word
    * - F8
+     - the framer registers the word
+   * - F9
      - the word is written into the link FIFO
+
+Loading the engines in a cycle of its own keeps the descriptor hand-off, which spans all eight channels, away from the SRAM pin registers. Each pin register is then fed only from its own engine. A history read is held in a register of the fetcher and sent by the engine of its channel.
 
 A read engine stops at its leaf FIFO's credit and follows the event's records with an end-of-event token, so each merge node knows when an input has finished an event. The framer writes the two header words while the records are read. The end-of-event token overlaps the next event's first header word, so it costs the framer no cycle.
 

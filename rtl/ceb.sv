@@ -337,6 +337,7 @@ module ceb
     .buffer_write_enable  (buffer_write_enable),
     .buffer_write_address (buffer_write_address),
     .buffer_write_next    (push_valid),
+    .buffer_write_pointer (push_address),
     .engine_active        (engine_active),
     .engine_address       (engine_address),
     .leaf_valid           (leaf_valid),

@@ -17,6 +17,7 @@ module ceb_fetcher
   input  logic [CHANNELS-1:0]                    buffer_write_enable,
   input  logic [CHANNELS-1:0][ADDRESS_BITS-1:0]  buffer_write_address,
   input  logic [CHANNELS-1:0]                    buffer_write_next,
+  input  logic [CHANNELS-1:0][ADDRESS_BITS-1:0]  buffer_write_pointer,
 
   output logic [CHANNELS-1:0]                    engine_active,
   output logic [CHANNELS-1:0][ADDRESS_BITS-1:0]  engine_address,
@@ -40,21 +41,25 @@ module ceb_fetcher
   localparam logic [OCCUPANCY_BITS-1:0] FULL_OCCUPANCY = OCCUPANCY_BITS'(LEAF_DEPTH);
 
   // descriptor hand-off
-  // a new descriptor is taken only when every engine has sent its token, and idle
-  // engines send their first slot in the same cycle
+  // a new descriptor is taken only when every engine has sent its token; taking it only loads
+  // the engines, which send their first slot in the next cycle from their own registers, so that
+  // no path runs from the event queue and across all channels into the SRAM pin registers
   logic [CHANNELS-1:0] token_pending;
   logic take;
 
   assign fetch_ready = !(|token_pending);
   assign take = fetch_valid & fetch_ready;
 
-  // history request
-  logic [CHANNELS-1:0] port_claimed;
-  logic [CHANNELS-1:0] history_select;
-  logic history_go;
-  logic write_hazard;
+  // history request: held in a register, then sent by the channel that it names in a cycle
+  // in which that channel's engine has no record left to read and its ingress writes elsewhere
+  logic history_held;
+  logic [CHANNEL_BITS-1:0] history_held_channel;
+  logic [ADDRESS_BITS-1:0] history_held_address;
+  logic [CHANNELS-1:0] history_go;
+  logic history_sent;
 
-  assign history_ready = history_go;
+  assign history_ready = !history_held;
+  assign history_sent = |history_go;
 
   // history read pipeline, pins then sram then capture flops
   logic history_pin;
@@ -72,11 +77,9 @@ module ceb_fetcher
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_channel
     logic [COUNT_BITS-1:0] load_count;
     logic [ADDRESS_BITS-1:0] load_address;
-    logic load_empty;
 
     assign load_count = fetch_descriptor.count[channel];
     assign load_address = fetch_descriptor.first_address[channel];
-    assign load_empty = load_count == '0;
 
     // read engine
     logic engine_busy;
@@ -91,9 +94,6 @@ module ceb_fetcher
     logic credit;
     logic run_slot;
     logic run_read;
-    logic load_slot;
-    logic load_read;
-    logic load_token;
     logic slot_sent;
     logic fetch_read;
     logic token_sent;
@@ -103,12 +103,9 @@ module ceb_fetcher
     assign credit = (occupancy != FULL_OCCUPANCY) | pop;
     assign run_slot = engine_busy & credit;
     assign run_read = run_slot & records_left;
-    assign load_slot = take & credit;
-    assign load_read = load_slot & !load_empty;
-    assign load_token = load_slot & load_empty;
-    assign slot_sent = run_slot | load_slot;
-    assign fetch_read = run_read | load_read;
-    assign token_sent = (run_slot & !records_left) | load_token;
+    assign slot_sent = run_slot;
+    assign fetch_read = run_read;
+    assign token_sent = run_slot & !records_left;
 
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
@@ -116,14 +113,9 @@ module ceb_fetcher
         remaining <= '0;
         next_address <= '0;
       end else if (take) begin
-        engine_busy <= !load_token;
-        if (load_read) begin
-          remaining <= load_count - 1'b1;
-          next_address <= load_address + 1'b1;
-        end else begin
-          remaining <= load_count;
-          next_address <= load_address;
-        end
+        engine_busy <= 1'b1;
+        remaining <= load_count;
+        next_address <= load_address;
       end else if (run_read) begin
         remaining <= remaining - 1'b1;
         next_address <= next_address + 1'b1;
@@ -133,7 +125,6 @@ module ceb_fetcher
     end
 
     assign token_pending[channel] = engine_busy;
-    assign port_claimed[channel] = (engine_busy & records_left) | (take & !load_empty);
 
     // pin registers, then the sram read, then the capture flops
     logic read_enable_pin;
@@ -147,7 +138,13 @@ module ceb_fetcher
     logic history_read;
     logic history_read_sram;
 
-    assign history_read = history_go & history_select[channel];
+    // a history read waits while this engine has records left, and while ingress takes a
+    // record for the held address: that record is written at the end of the next cycle,
+    // the same edge at which a read sent now is performed
+    assign history_read = history_held & (history_held_channel == CHANNEL_BITS'(channel))
+                        & !(engine_busy & records_left)
+                        & !(buffer_write_next[channel] & (buffer_write_pointer[channel] == history_held_address));
+    assign history_go[channel] = history_read;
     assign history_read_sram = history_sram & (history_sram_channel == CHANNEL_BITS'(channel));
 
     always_ff @(posedge clk or negedge reset_n) begin
@@ -162,10 +159,8 @@ module ceb_fetcher
         token_capture <= 1'b0;
       end else begin
         read_enable_pin <= fetch_read | history_read;
-        if (load_read) begin
-          read_address_pin <= load_address;
-        end else if (history_read) begin
-          read_address_pin <= history_address;
+        if (history_read) begin
+          read_address_pin <= history_held_address;
         end else begin
           read_address_pin <= next_address;
         end
@@ -298,15 +293,23 @@ module ceb_fetcher
     end
   end
 
-  // history read, in a cycle without a fetch read on that channel
-  // a record that ingress takes now is written at the end of the next cycle, the
-  // same edge at which a read sent now is performed, so a read of that address waits
-  logic [ADDRESS_BITS-1:0] write_address_next;
+  // history request register
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      history_held <= 1'b0;
+    end else if (history_valid & history_ready) begin
+      history_held <= 1'b1;
+    end else if (history_sent) begin
+      history_held <= 1'b0;
+    end
+  end
 
-  assign history_select = CHANNELS'(1) << history_channel;
-  assign write_address_next = written[history_channel] ? buffer_write_address[history_channel] + 1'b1 : '0;
-  assign write_hazard = buffer_write_next[history_channel] & (write_address_next == history_address);
-  assign history_go = history_valid & !port_claimed[history_channel] & !write_hazard;
+  always_ff @(posedge clk) begin
+    if (history_valid & history_ready) begin
+      history_held_channel <= history_channel;
+      history_held_address <= history_address;
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -314,14 +317,14 @@ module ceb_fetcher
       history_sram <= 1'b0;
       history_capture <= 1'b0;
     end else begin
-      history_pin <= history_go;
+      history_pin <= history_sent;
       history_sram <= history_pin;
       history_capture <= history_sram;
     end
   end
 
   always_ff @(posedge clk) begin
-    history_pin_channel <= history_channel;
+    history_pin_channel <= history_held_channel;
     history_sram_channel <= history_pin_channel;
     history_capture_channel <= history_sram_channel;
   end

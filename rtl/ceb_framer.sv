@@ -244,9 +244,9 @@ module ceb_framer
   assign idle = (phase == PHASE_BETWEEN) & !link_write_valid;
 
   // first record latency
-  // counted from the cycle that a descriptor reaches an idle back end, which is
-  // also the fetcher's first read cycle; any stall of the output path ends the count
-  localparam int FIRST_RECORD_CYCLES = 8;
+  // counted from the cycle that a descriptor reaches an idle back end, in which the
+  // fetcher loads its engines; any stall of the output path ends the count
+  localparam int FIRST_RECORD_CYCLES = 9;
 
   logic frame_seen;
   logic latency_armed;

@@ -53,8 +53,9 @@ module ceb_tb;
   localparam int REQUEST_EVT_EDGES = 6;
   // clk_evt edges from taking a hit to its buffer write, for history reads
   localparam int HISTORY_WRITE_DELAY = 8;
-  // a HISTORY packet right behind a SNAPSHOT is decoded in the next cycle and reads in the one after
-  localparam int HISTORY_AFTER_SNAPSHOT = 2;
+  // a HISTORY packet right behind a SNAPSHOT is decoded in the next cycle, held by the fetcher in
+  // the one after, and reads in the third
+  localparam int HISTORY_AFTER_SNAPSHOT = 3;
   // clk_evt edges without other hits before an event whose latency is checked
   localparam int ISOLATION_EDGES = 30;
   // events that a flush of the link FIFO may take with it
@@ -2196,12 +2197,15 @@ module ceb_tb;
     history_read(7, 300);
     wait_commands(20000);
 
-    // reads aimed at the address being written
+    // reads aimed at the address being written; each read waits for the last one's read-back and
+    // a few more cycles, so that it meets the burst's take pattern at every phase
     burst_left[2] = 100000;
     wait_evt(20);
     for (int i = 0; i < 160; i++) begin
-      history_marked(2, (gen_slot[2] + 3 + (i % 20)) % 512, 320 + i);
+      history_marked(2, (gen_slot[2] + (i % 20)) % 512, 320 + i);
       while (commands_sent < commands_queued) @(posedge clk_link);
+      wait_commands(20000);
+      wait_evt(i % 7);
     end
     wait_commands(20000);
     stop_hits();
