@@ -217,7 +217,7 @@ Clocks
 
 The two clocks are asynchronous. Only these signals cross between them: the pointers of the link FIFO and the command FIFO (Gray coded, through two-stage ceb_sync), the FIFO storage read by the other side (qualified by the synchronized pointer), and the flush request and acknowledge. The constraints bound each pointer and flush crossing, and each FIFO's storage to its read side, with a maximum delay of the destination period and no hold check.
 
-Every register group with an enable is clocked through ceb_clock_gate: candidate entries, leaf and link FIFO words, command FIFO words, event queue entries, register groups and counters. The IHP wrapper uses sg13g2_slgcp_1 and the sky130 one sky130_fd_sc_hd__sdlclkp_1. The SRAM clock pins are on a branch of their own that arrives about 1 ns before the pin registers and capture flops at the slow corner, because the macro's input hold at slow is up to 1.4 ns.
+Every register group with an enable is clocked through ceb_clock_gate: candidate entries, leaf and link FIFO words, command FIFO words, register groups and counters. The event queue entries are the exception and load through an enable, because their bits spread along the buffer column toward the eight read engines. Gated branches of that extent were clocked up to 2.8 ns late at the fast corner once routed (runs, Global route of run route_2). The IHP wrapper uses sg13g2_slgcp_1 and the sky130 one sky130_fd_sc_hd__sdlclkp_1. The SRAM clock pins are on a branch of their own that arrives about 1 ns before the pin registers and capture flops at the slow corner, because the macro's input hold at slow is up to 1.4 ns.
 
 Resets
 ------

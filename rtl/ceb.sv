@@ -291,7 +291,6 @@ module ceb
   ceb_event_queue u_event_queue (
     .clk              (clk_evt),
     .reset_n          (evt_reset_n),
-    .test_mode        (scan_mode),
     .write_prepare    (event_prepare),
     .write_valid      (accept),
     .write_descriptor (event_descriptor),

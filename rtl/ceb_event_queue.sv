@@ -3,7 +3,6 @@ module ceb_event_queue
 (
   input  logic                                       clk,
   input  logic                                       reset_n,
-  input  logic                                       test_mode,
 
   input  logic                                       write_prepare,
   input  logic                                       write_valid,
@@ -43,19 +42,19 @@ module ceb_event_queue
 
   // descriptor storage; the entry at the write pointer opens while a live candidate is in S3,
   // and only an accept moves the pointer past it
+  // entries load through an enable rather than a clock gate: their bits spread along the buffer
+  // column toward the eight read engines, and a gated branch of that extent cannot be balanced
+  // against the rest of the clock tree
   for (genvar slot = 0; slot < EVENT_QUEUE_DEPTH; slot++) begin : gen_entry
-    logic              store_clk;
+    logic              store_enable;
     event_descriptor_t stored;
 
-    ceb_clock_gate u_store_gate (
-      .clk         (clk),
-      .enable      (write_prepare & (write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(slot))),
-      .test_enable (test_mode),
-      .gated_clk   (store_clk)
-    );
+    assign store_enable = write_prepare & (write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(slot));
 
-    always_ff @(posedge store_clk) begin
-      stored <= write_descriptor;
+    always_ff @(posedge clk) begin
+      if (store_enable) begin
+        stored <= write_descriptor;
+      end
     end
 
     assign entry[slot] = stored;

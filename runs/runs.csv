@@ -13,3 +13,6 @@ route_1,5_1 global route try 4,-0.672,,,0,,,full repair held at -0.672 for over 
 route_1,5_1 global route try 5,-1.410,-226.00,-0.52,0,,2400669,repair on the worst 5% of endpoints reached -0.671 before legalization and 293 antenna diodes
 route_1,5_2 detailed route,,,,0,0,,router reached 0 violations in 26 min on 8 threads; 56 antenna violations then; their diodes found no site among the pre-route fill (DPL-0036) and the step wrote no database
 route_1,5_3 detailed route and fill (second),,,,0,0,2400669,pre-route fill removed and antenna repair skipped on the command line; router 0 violations in 24 min; 54 antenna nets left; no GDS
+route_2,4_1 clock tree with SRAM branch and repair,0.002,-19.3,0.050,,,,fetcher loads its engines in a cycle of their own; 1378 hold buffers; placement parasitics
+route_2,5_1 global route before repair,-2.849,-102.0,-2.760,0,,,704 macro antenna diodes; hold TNS -1318 ns over 3595 endpoints; event queue gated branches routed round the macros
+route_2,5_1 global route repair,-0.255,-21.3,-2.19,0,,,setup on the worst 5% only; hold repair stopped after 670 passes
