@@ -11,6 +11,9 @@ all: lint bench
 -include flow/flow.mk
 -include reference/reference.mk
 -include tests/tests.mk
+-include tests/gate/gate.mk
+-include flow/gds_checks.mk
+-include flow/handoff.mk
 
 SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -23,12 +26,9 @@ lint:
 ci:
 	scripts/ci.sh
 
-# full rebuild to GDS, then sign-off and the project's own checks
-signoff: flow-final
-	signoff run signoff/ceb.toml --out $(BUILD)/signoff/ceb -j $(THREADS)
-	$(MAKE) crossing-check xcheck
-	$(MAKE) reference-synth reference-bench
-	$(MAKE) reference-compare IHP_NETLIST=$(BUILD)/signoff/ceb/layout/final.v
+# full rebuild to GDS, then the signoff command and the project's own checks
+signoff:
+	THREADS=$(THREADS) scripts/signoff_all.sh
 
 check:
 	signoff run signoff/ceb.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/check

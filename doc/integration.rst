@@ -6,7 +6,35 @@ The block is delivered as a hard macro for the digitizer's top level. It has two
 Views
 -----
 
-``make`` builds every view from the committed sources. The hand-off views are the routed database and GDS, the LEF abstract, Liberty timing views at the slow and fast corners, the final netlist, SPEF from the final layout and the SDC of each mode. They are written under ``build/`` and are never committed.
+``make`` builds every view from the committed sources, and ``make handoff`` writes the hand-off views into ``build/handoff/views`` from the flow's final routed database, GDS and netlist. A manifest there gives each file's size and origin, and the target fails when any view is missing or empty. Views are never committed.
+
+The timing views are abstract models written one corner per session from the functional constraints without the ports' driving cell, so that the chip's own drivers set the input slews. They carry no on-chip variation derate, and they list VDD and VSS as inputs without timing. The kit has one set of extraction rules, so the three SPEF files carry the same resistances and capacitances. The SDC of each mode is the block's constraints written out whole, with the port budgets referred to the register nearest the mean clock arrival of this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ceb.gds
+     - layout, as streamed by the flow
+   * - ceb.lef
+     - abstract with the signal pins, the TopMetal1 supply stripes and Metal1 to TopMetal1 blocked over the block
+   * - ceb.v
+     - final netlist without fill, decap and antenna cells
+   * - ceb_powered.v
+     - the same netlist with VDD and VSS connections
+   * - ceb_slow.lib
+     - functional mode, 1.08 V and 125 C
+   * - ceb_typ.lib
+     - functional mode, 1.20 V and 25 C
+   * - ceb_fast.lib
+     - functional mode, 1.32 V and -40 C (SRAM at -55 C)
+   * - ceb_slow.spef, ceb_typ.spef, ceb_fast.spef
+     - extracted parasitics of the final layout
+   * - ceb_func.sdc
+     - functional mode, scan_en and scan_mode held at 0
+   * - ceb_shift.sdc
+     - shift mode, both clocks at 40 ns, scan_en and scan_mode held at 1
 
 Placement and supplies
 ----------------------

@@ -53,3 +53,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# clock-domain crossings, as the specification's clocks section lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_fifo.read_gray", "u_command_fifo.write_gray_published", "u_link_fifo.read_gray", "u_link_fifo.write_gray_published", "u_flush_control.evt_blocked", "u_flush_control.evt_cleared", "u_flush_control.link_blocked", "u_flush_control.link_cleared"]
+reason = "Gray-coded FIFO pointers and the flush handshake levels, each taken through two stages of ceb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.gen_word[*].word_data"]
+to = ["u_link_fifo.link_evt_data"]
+reason = "link FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_fifo.gen_word[*].word_data"]
+to = ["u_command.register_write_data", "u_command.word_is_header", "u_command.word_opcode", "u_command.word_tag"]
+reason = "command FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_evt_n"]
+to = ["u_evt_reset_sync.sync_stage1", "u_evt_reset_sync.sync_stage2"]
+reason = "asynchronous assertion, release through ceb_reset_sync on clk_evt"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_link_n"]
+to = ["u_link_reset_sync.sync_stage1", "u_link_reset_sync.sync_stage2"]
+reason = "asynchronous assertion, release through ceb_reset_sync on clk_link"

@@ -1,0 +1,91 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own sign-off scripts was run on an input made to fail it, and on a good one.
+The bad netlists were written by a script in the build folder from a netlist of the routed
+database of run route_1 (``make gate-netlist GATE_ODB=...``), and the small layouts by
+``tests/cases/gds_cases.py``. Lines below are copied from the checks' output.
+
+Scan shift simulation
+---------------------
+
+``make scan-shift`` traces every chain from ``scan_in[k]`` to ``scan_out[k]`` in the netlist and
+then shifts a pseudo-random stream and a single one through all eight chains in Icarus. On the
+route_1 netlist it found chains of 1,252, 1,252, 1,252, 1,252, 1,252, 1,252, 1,251 and 221
+registers, every scan register on a chain, and passed in 125 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - chain 3 cut at its 600th register (SCD tied low)
+     - ``FAIL chain 3: net ... after 599 registers reaches nothing``
+   * - SCD of two registers of chain 5 exchanged
+     - ``FAIL 400 scan registers on no chain``
+   * - SCE of one register of chain 2 tied low (the trace passes)
+     - ``chain 2: 1252 registers, 2505 bits compared, 632 mismatches``
+   * - a chain 7 register moved to a clk_evt clock net
+     - ``FAIL chain 7: register u_flush_control.link_flush_active ... is clocked from clk_evt``
+
+Unknown outputs after reset
+---------------------------
+
+``make reset-xcheck`` starts the netlist with every register unknown, applies both resets at their
+minimum length, then each reset alone, and samples every control output between edges. On the
+route_1 netlist every control output was known from the first cycle after each release. Five
+``scan_out`` bits stayed unknown in functional mode, because their chains end on registers without a
+reset. scan_out is a test port, so those bits are reported and not judged. With the reset pin of
+``u_registers.ctrl_run`` tied high::
+
+    ERROR 96.70 ns: fe_busy[0] is x, its first unknown sample
+    reset-xcheck FAIL, errors=7702 unknown: fe_busy[0] ... fe_busy[7] ...
+
+TopMetal2 and TM2.bR
+--------------------
+
+``make gds-topmetal2`` counts every shape on TopMetal2 (layer 134, any datatype) in the GDS, and
+measures TM2.bR with a projection spacing check between lines wider than 5 um over runs of more than
+50 um. ``make gds-checks-cases`` runs it on generated layouts::
+
+    ok   tm2_wide_pair     expected fail exit 2  TOPMETAL2 FAIL ... tm2_br_violations=1 tm2_br_min_spacing_um=3.000
+    ok   tm2_small_shape   expected fail exit 2  TOPMETAL2 FAIL ... shapes=1 ...
+    ok   no_tm2            expected pass exit 0  TOPMETAL2 PASS ... shapes=0 ...
+    ok   tm2_wide_at_rule  expected fail exit 2  TOPMETAL2 FAIL ... tm2_br_violations=0 tm2_br_min_spacing_um=5.000
+
+The kit's own TM2.bR code, run on ``tm2_wide_pair`` (two 6 um lines 3 um apart over 60 um), gave no
+marker, because it measures with shielding on and each line's own edge hides it from the other. The
+script measures without shielding and drops only pairs with TopMetal2 between them.
+
+Stricter antenna deck
+---------------------
+
+``make gds-antenna`` writes a stricter copy of the kit's antenna deck into the build folder, in which
+a diode counts only from the level at which it joins the net, runs it, and fails on any item over a
+ratio of 220 or on any item without a ratio::
+
+    ok   antenna_long_m2            expected fail exit 2  ANTENNA FAIL ... worst_ratio=301.95 (Ant.b_Metal2)
+    ok   antenna_late_diode         expected fail exit 2  ANTENNA FAIL ... worst_ratio=301.95 (Ant.b_Metal2)
+    ok   antenna_allowed_m2         expected pass exit 0  ANTENNA PASS ... standing=6 worst_ratio=208.95 (Ant.b_Metal2)
+    ok   antenna_over_allowance_m2  expected fail exit 2  ANTENNA FAIL ... worst_ratio=226.95 (Ant.b_Metal2)
+
+The kit's unedited deck passes ``antenna_late_diode``, whose diode joins the net only through
+Metal3.
+
+Clock-path slew
+---------------
+
+No SDC of the block sets ``set_max_transition -clock_path``, so ``make signoff`` has no clock-path
+slew to measure. Its step ``clock_slew`` fails if an SDC sets one, because no measurement of it is
+written. With a copy of the constraints that adds such a line::
+
+    build/slew_bad/ceb_clocks.sdc:13:set_max_transition 0.5 -clock_path [all_clocks]
+    an SDC sets set_max_transition -clock_path, and no measurement of it is written
+
+Hand-off views
+--------------
+
+``make handoff`` stops on a missing or empty database, GDS or netlist, on a netlist without
+``module ceb``, on a corner given the wrong Liberty files, and when the run-time constraints still
+hold a driving cell. It built every view but the GDS from route_1's routed database in 198 s; that
+database has no GDS.
