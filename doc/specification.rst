@@ -259,12 +259,12 @@ Budgets count from the mean clock arrival at the registers.
 Size
 ----
 
-The size is the synthesized netlist's logic cell count, buffers and tie cells aside (signoff's ``logic_cells``). The plan estimated about 31,000 cells at a candidate depth of 4. The trial synthesis (runs, Trial synthesis and candidate depth) gave 36,656 cells at depth 2, 46,679 at depth 4 and 55,582 at depth 6, about 4,700 cells for each further entry per channel. Depth 2 comes nearest the estimate, so CANDIDATE_DEPTH is 2 and the planned size is about 36,700 logic cells. The tie cells for the macros' unused BIST and mask pins and the fanout buffers on reset and scan_en are reported beside it.
+The size is the synthesized netlist's logic cell count, buffers and tie cells aside (signoff's ``logic_cells``). The plan estimated about 31,000 cells at a candidate depth of 4. The trial synthesis (runs, Trial synthesis and candidate depth) gave 36,656 cells at depth 2, 46,679 at depth 4 and 55,582 at depth 6, about 4,700 cells for each further entry per channel. Depth 2 comes nearest the estimate, so CANDIDATE_DEPTH is 2 and the planned size is about 36,700 logic cells. The tie cells for the macros' unused BIST and mask pins and the fanout buffers on reset and scan_en are reported beside it. At RTL freeze (commit 5f8f32b) the synthesized netlist holds 39,061 logic cells and 49,673 cells in all (run route_3, signoff's size check).
 
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times taller than wide. The core area is the synthesized cell area plus the eight macros (8 x 150,650 um2) divided by the starting utilization of 0.52. At about 0.56 mm2 of cells the core is about 1.50 mm by 2.26 mm. The outline is fixed at RTL freeze.
+The outline is a rectangle 1.5 times taller than wide. The core area is the synthesized cell area plus the eight macros (8 x 150,650 um2) divided by the starting utilization of 0.52, and ``flow/core.tcl`` computes it from the synthesized netlist. At RTL freeze (commit 5f8f32b, run route_3) the logic cells, ABC's buffers and the tie cells aside, cover 714,088 um2, so the core is 1,568.64 um by 2,354.94 um (1.50:1, 3.694 mm2) and the die, with a margin of 10.08 um in x and 11.34 um in y on each side, is 1,588.80 um by 2,377.62 um.
 
 The eight SRAMs (685.49 um by 219.77 um, every signal pin on one long edge) stand in one column in the middle of the core, channel 0 at the south. They are paired: channel 2j is mirrored so that its pins face up, channel 2j+1 is unmirrored with its pins facing down, and the pair shares an 80 um pin channel. Pairs stand back to back with a 40 um gap, so the column is 4 x (2 x 219.77 + 80) + 3 x 40 = 2,198 um tall. The pin channels hold the write-data and address registers and the read capture flops of both SRAMs.
 

@@ -16,3 +16,6 @@ route_1,5_3 detailed route and fill (second),,,,0,0,2400669,pre-route fill remov
 route_2,4_1 clock tree with SRAM branch and repair,0.002,-19.3,0.050,,,,fetcher loads its engines in a cycle of their own; 1378 hold buffers; placement parasitics
 route_2,5_1 global route before repair,-2.849,-102.0,-2.760,0,,,704 macro antenna diodes; hold TNS -1318 ns over 3595 endpoints; event queue gated branches routed round the macros
 route_2,5_1 global route repair,-0.255,-21.3,-2.19,0,,,setup on the worst 5% only; hold repair stopped after 670 passes
+route_3,4_1 clock tree with SRAM branch and repair,-0.001,-19.2,0.050,,,,frozen RTL 5f8f32b; 1287 hold buffers; placement parasitics
+route_3,5_1 global route after repair and antenna repair,-4.424,-127.84,-0.067,0,,,Metal2 0.65 and Metal4 0.15; nets beside the column routed through the far strip
+route_4,5_1 global route after repair and antenna repair,0.014,0,-0.025,0,,,from the 4_cts.odb of route_3; Metal2 0.45 Metal3 0.3 Metal4 0.05 Metal5 0.05
