@@ -103,7 +103,7 @@ Ports
      - out
      - 8
      - both
-     - scan chain outputs, 0 in the RTL
+     - scan chain outputs, gated by scan_mode, so 0 in functional operation
 
 Both streams use valid/ready. A word is transferred on a rising edge of its clock at which valid and ready are both high. Once link_evt_valid is high it stays high, with link_evt_data unchanged, until the word is transferred, unless rst_link_n is asserted. cmd_valid and cmd_data follow the same rule on the host side.
 

@@ -227,7 +227,7 @@ rst_evt_n and rst_link_n are asserted asynchronously and released through ceb_re
 Modes and scan
 --------------
 
-The modes are ``func`` and ``shift``. In ``shift``, scan_en and scan_mode are 1 by case analysis and both clocks run at 40 ns. scan_mode bypasses the reset synchronizers and turns the clock gates on through their test enable. Scan uses 8 chains, 7 on clk_evt and 1 on clk_link, with no chain mixing clocks and none ending on a synchronizer's first stage.
+The modes are ``func`` and ``shift``. In ``shift``, scan_en and scan_mode are 1 by case analysis and both clocks run at 40 ns. scan_mode bypasses the reset synchronizers and turns the clock gates on through their test enable. Scan uses 8 chains, 7 on clk_evt and 1 on clk_link, with no chain mixing clocks and none ending on a synchronizer's first stage. Each chain reaches its scan_out port through an AND gate with scan_mode, so the port is 0 in functional operation, as in the RTL.
 
 Port budgets
 ------------

@@ -94,6 +94,8 @@ for {set chain 0} {$chain < 7} {incr chain} {
 set chains(7) [chain_order $registers(clk_link)]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_mode [[$block findBTerm scan_mode] getNet]
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
 for {set chain 0} {$chain < 8} {incr chain} {
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach inst $chains($chain) {
@@ -106,11 +108,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set previous [$output getNet]
   }
 
-  # the port leaves its tie cell for the chain's last register
+  # the port leaves its tie cell for the chain's last register, gated by scan_mode, so that it
+  # stays 0 in functional operation as in the RTL and never shows a register without a reset
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$port getNet]
   $port disconnect
-  $port connect $previous
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $gate_net
+  $port connect $gate_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $gate setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 10000}]
+  $gate setPlacementStatus PLACED
   if {[$tie_net getBTermCount] == 0 && [$tie_net getITermCount] == 1} {
     odb::dbInst_destroy [[$tie_net get1stITerm] getInst]
     odb::dbNet_destroy $tie_net

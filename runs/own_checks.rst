@@ -32,10 +32,13 @@ Unknown outputs after reset
 ---------------------------
 
 ``make reset-xcheck`` starts the netlist with every register unknown, applies both resets at their
-minimum length, then each reset alone, and samples every control output between edges. On the
-route_1 netlist every control output was known from the first cycle after each release. Five
-``scan_out`` bits stayed unknown in functional mode, because their chains end on registers without a
-reset. scan_out is a test port, so those bits are reported and not judged. With the reset pin of
+minimum length, then each reset alone, and samples every output port between edges except the
+event data, which is judged while valid. On the route_1 netlist every control output was known from
+the first cycle after each release, but five ``scan_out`` bits stayed unknown, because their chains
+ended on registers without a reset and the port followed the register. The testbench also
+requires scan_out to be 0 in functional operation, and failed in the gate-level runs of signoff on the route_3 netlist
+for the same reason. From run route_5 on, ``flow/scan_stitch.tcl`` puts an AND gate with scan_mode
+in front of each scan_out port, so the port is 0 in functional operation. With the reset pin of
 ``u_registers.ctrl_run`` tied high::
 
     ERROR 96.70 ns: fe_busy[0] is x, its first unknown sample

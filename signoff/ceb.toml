@@ -52,7 +52,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, each chain ending on an AND gate with scan_mode in front of its scan_out port; the RTL ties scan_out low"
 
 # clock-domain crossings, as the specification's clocks section lists them
 [[crossing]]
@@ -85,3 +85,14 @@ modes = ["func"]
 from = ["rst_link_n"]
 to = ["u_link_reset_sync.sync_stage1", "u_link_reset_sync.sync_stage2"]
 reason = "asynchronous assertion, release through ceb_reset_sync on clk_link"
+
+# fixed by the word and packet formats
+[[allow]]
+what = "constant_output"
+names = ["link_evt_data[59]"]
+reason = "bit 59 is 0 in every output word type (Interface, Output words)"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]"]
+reason = "bits 19:16 of a command header are 0 by the packet format, and a data word carries its value in bits 15:0 (Interface, Command packets)"

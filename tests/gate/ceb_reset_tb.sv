@@ -60,9 +60,6 @@ module ceb_reset_tb;
   // control outputs by clock, chain 7 on clk_link
   wire [OUTPUTS-1:0] outputs = {scan_out[7], cmd_ready, link_evt_valid, scan_out[6:0], fe_busy};
   wire [OUTPUTS-1:0] link_side = {3'b111, 7'd0, 8'd0};
-  // scan_out is a test port that shows the last register of its chain, and several chains end on
-  // registers without a reset, so it is reported here but only judged by the scan shift check
-  wire [OUTPUTS-1:0] judged = {1'b0, 2'b11, 7'd0, 8'hFF};
   string names [OUTPUTS];
   int zeros [OUTPUTS];
   int ones [OUTPUTS];
@@ -90,12 +87,8 @@ module ceb_reset_tb;
         1'b1: ones[index]++;
         default: begin
           unknown[index]++;
-          if (judged[index]) begin
-            errors++;
-            if (unknown[index] == 1) $display("ERROR %0t: %s is %b, its first unknown sample", $realtime, names[index], outputs[index]);
-          end else if (unknown[index] == 1) begin
-            $display("NOTE %0t: %s is %b, not judged", $realtime, names[index], outputs[index]);
-          end
+          errors++;
+          if (unknown[index] == 1) $display("ERROR %0t: %s is %b, its first unknown sample", $realtime, names[index], outputs[index]);
         end
       endcase
     end

@@ -108,6 +108,28 @@ class Netlist:
             return self.pin(name, "X"), 0
         if re.match(r"sg13g2_inv", cell):
             return self.pin(name, "Y"), 1
+        # the gate in front of a scan_out port, opened by scan_mode in test
+        if re.match(r"sg13g2_and2_", cell):
+            for pin in ("A", "B"):
+                if self.port_behind(self.pin(name, pin)) == "scan_mode":
+                    return self.pin(name, "X"), 0
+        return None
+
+    def port_behind(self, net):
+        """Input port that drives a net through buffers and assigns, else None."""
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            driver = self.drivers.get(net)
+            if driver is None:
+                return net
+            name, pin = driver
+            if name == "assign":
+                net = pin
+            elif re.match(r"sg13g2_(buf|dlygate)", self.cell(name)):
+                net = self.pin(name, "A")
+            else:
+                return None
         return None
 
     def scan_endpoints(self, net):
