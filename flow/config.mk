@@ -72,5 +72,7 @@ export CEB_FLOW_DIR = $(FLOW_DIR)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export TNS_END_PERCENT = 50
 
-# finishing: fill goes in after the router's antenna repair, which needs free sites for its diodes
+# finishing: fill goes in after the router's antenna repair, which needs free sites for its diodes,
+# and is cleared from the channel buffers' corners before the final database is written
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/macro_clearance.tcl
