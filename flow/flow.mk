@@ -8,7 +8,7 @@ FLOW_CORES ?= 8
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: flow-synth flow-floorplan flow-place-global flow-place flow-cts flow-global-route flow-route flow-final flow-layout-picture flow-early flow-floorplan-check flow-picture flow-ci flow-clean
+.PHONY: flow-eco flow-synth flow-floorplan flow-place-global flow-place flow-cts flow-global-route flow-route flow-final flow-layout-picture flow-early flow-floorplan-check flow-picture flow-ci flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -60,3 +60,15 @@ flow-ci:
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# post-route repair as the flow variant eco, from the final database and its extracted parasitics
+FLOW_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ceb/eco
+FLOW_ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/ceb/eco
+
+flow-eco:
+	mkdir -p $(FLOW_ECO_RESULTS) $(FLOW_ECO_REPORTS)
+	CEB_ECO_ODB=$(FLOW_RESULTS)/6_final.odb CEB_ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	  CEB_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef CEB_ECO_OUT=$(FLOW_ECO_RESULTS) CEB_ECO_REPORTS=$(FLOW_ECO_REPORTS) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco gds
