@@ -12,7 +12,12 @@ read_sdc $::env(CEB_ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef $::env(CEB_ECO_SPEF)
+if {[info exists ::env(CEB_ECO_SPEF_SLOW)]} {
+  read_spef -corner slow $::env(CEB_ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(CEB_ECO_SPEF_FAST)
+} else {
+  read_spef $::env(CEB_ECO_SPEF)
+}
 
 set block [ord::get_db_block]
 report_worst_slack -max -digits 3
@@ -26,6 +31,56 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# ports that meet logic directly (scan ports stitched after the port buffers, tie-driven outputs)
+# get a buffer of their own beside the pin
+proc port_buffer {block port master} {
+  set net [$port getNet]
+  set name [$port getName]
+  set buffer [odb::dbInst_create $block $master "port_buffer_[string map {[ _ ] {}} $name]"]
+  set inner [odb::dbNet_create $block "port_buffered_[string map {[ _ ] {}} $name]"]
+  if {[$port getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $port disconnect
+    $port connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 10000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+set port_master [[ord::get_db] findMaster sg13g2_buf_2]
+set port_count 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf|dlygate|antennanp)} $master]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    port_buffer $block $port $port_master
+    incr port_count
+  }
+}
+utl::info FLW 951 "$port_count ports given a buffer"
+
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 if {$::env(CEB_ECO_SETUP)} {
   repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 }

@@ -4,11 +4,12 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ceb/base
 FLOW_LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/ceb/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/ceb/base
 FLOW_PLACED ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+FLOW_FINAL ?= $(FLOW_RESULTS)/6_final.odb
 FLOW_CORES ?= 8
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: flow-eco flow-synth flow-floorplan flow-place-global flow-place flow-cts flow-global-route flow-route flow-final flow-layout-picture flow-early flow-floorplan-check flow-picture flow-ci flow-clean
+.PHONY: flow-eco flow-layout-check flow-synth flow-floorplan flow-place-global flow-place flow-cts flow-global-route flow-route flow-final flow-layout-picture flow-early flow-floorplan-check flow-picture flow-ci flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -47,12 +48,16 @@ flow-early:
 flow-floorplan-check:
 	openroad -python -exit scripts/check_floorplan.py $(FLOW_PLACED) $(FLOW_RESULTS)/1_synth.odb flow/config.mk
 
+# the same targets on the final layout: utilization, macros, keep-outs, pin sides and order, layers
+flow-layout-check:
+	CEB_SCAN_CHECK=0 openroad -python -exit scripts/check_floorplan.py $(FLOW_FINAL) $(FLOW_RESULTS)/1_synth.odb flow/config.mk
+
 flow-picture:
 	CEB_ODB=$(FLOW_PLACED) CEB_IMAGE=$(CURDIR)/runs/placement.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # the routed picture is cut to 32 colors, which keeps it near a tenth of its size
 flow-layout-picture:
-	CEB_ODB=$(FLOW_RESULTS)/6_final.odb CEB_IMAGE=$(FLOW_WORK)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl
+	CEB_ODB=$(FLOW_FINAL) CEB_IMAGE=$(FLOW_WORK)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl
 	convert $(FLOW_WORK)/layout.png -colors 32 PNG8:$(CURDIR)/runs/layout.png
 
 flow-ci:
@@ -61,14 +66,17 @@ flow-ci:
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
-# post-route repair as the flow variant eco, from the final database and its extracted parasitics
+# post-route repair as the flow variant eco, from the final database and the parasitics that the
+# signoff command extracted from it at the slow and fast corners
+ECO_PARASITICS ?= $(CURDIR)/build/signoff/base/parasitics
 FLOW_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ceb/eco
 FLOW_ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/ceb/eco
 
 flow-eco:
 	mkdir -p $(FLOW_ECO_RESULTS) $(FLOW_ECO_REPORTS)
-	CEB_ECO_ODB=$(FLOW_RESULTS)/6_final.odb CEB_ECO_SDC=$(FLOW_RESULTS)/6_final.sdc \
-	  CEB_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef CEB_ECO_OUT=$(FLOW_ECO_RESULTS) CEB_ECO_REPORTS=$(FLOW_ECO_REPORTS) \
+	CEB_ECO_ODB=$(FLOW_RESULTS)/6_final.odb CEB_ECO_SDC=$(FLOW_RESULTS)/6_final.sdc CEB_ECO_SETUP=1 \
+	  CEB_ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef CEB_ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
+	  CEB_ECO_OUT=$(FLOW_ECO_RESULTS) CEB_ECO_REPORTS=$(FLOW_ECO_REPORTS) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report
-	$(ORFS) FLOW_VARIANT=eco gds
+	$(ORFS) FLOW_VARIANT=eco do-gds

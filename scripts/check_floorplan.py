@@ -316,7 +316,12 @@ def main():
     check_keepouts(block, boxes)
     check_pins(block, boxes)
     check_layers(block, settings)
-    check_scan(block)
+    # after the tree, scan_en runs through buffers and each chain ends on its scan_mode gate, so
+    # the final layout's chains are judged by the scan shift simulation instead
+    if os.environ.get("CEB_SCAN_CHECK", "1") == "1":
+        check_scan(block)
+    else:
+        print("scan chains not checked here")
     if misses:
         print(f"floorplan check: {len(misses)} misses")
         sys.exit(1)

@@ -3,7 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
-results=build/flow/results/ihp-sg13g2/ceb/base
+base=build/flow/results/ihp-sg13g2/ceb/base
+results=build/flow/results/ihp-sg13g2/ceb/eco
 out=build/signoff_all
 mkdir -p "$out"
 : > "$out/summary.txt"
@@ -34,23 +35,33 @@ no_clock_path_slew_limit() {
 }
 
 step flow make --no-print-directory flow-final FLOW_CORES="$threads"
-if [ ! -f "$results/6_final.odb" ] || [ ! -f "$results/6_final.gds" ]; then
-  echo "no final database or GDS, so nothing else can run" | tee -a "$out/summary.txt"
+if [ ! -f "$base/6_final.odb" ] || [ ! -f "$base/6_final.gds" ]; then
+  echo "no routed database or GDS, so nothing else can run" | tee -a "$out/summary.txt"
   exit 1
 fi
-step layout_picture make --no-print-directory flow-layout-picture
+
+# the timing ECO repairs on the parasitics that the signoff command extracts from the routed
+# database, so a copy of the configuration that names the routed files extracts them first
+sed -e "s|/ceb/eco/|/ceb/base/|" signoff/ceb.toml > "$out/ceb_routed.toml"
+step parasitics signoff run "$out/ceb_routed.toml" --only parasitics --out build/signoff/base -j "$threads"
+step eco make --no-print-directory flow-eco FLOW_CORES="$threads"
+if [ ! -f "$results/6_final.odb" ] || [ ! -f "$results/6_final.gds" ]; then
+  echo "no final database or GDS after the ECO, so nothing else can run" | tee -a "$out/summary.txt"
+  exit 1
+fi
+step layout_picture make --no-print-directory flow-layout-picture FLOW_FINAL="$results/6_final.odb"
 step signoff signoff run signoff/ceb.toml --out build/signoff/ceb -j "$threads"
 grep -h "^SIGNOFF" "$out/signoff.log" | tee -a "$out/summary.txt"
 
 # targets that the command doesn't measure
-step floorplan make --no-print-directory flow-floorplan-check FLOW_PLACED="$PWD/$results/6_final.odb"
+step layout_targets make --no-print-directory flow-layout-check FLOW_FINAL="$results/6_final.odb"
 step clock_slew no_clock_path_slew_limit
-step topmetal2 make --no-print-directory gds-topmetal2
-step antenna_strict make --no-print-directory gds-antenna
+step topmetal2 make --no-print-directory gds-topmetal2 CEB_GDS="$results/6_final.gds"
+step antenna_strict make --no-print-directory gds-antenna CEB_GDS="$results/6_final.gds"
 
 # gate-level simulations of the final netlist
-step scan_shift make --no-print-directory scan-shift
-step reset_xcheck make --no-print-directory reset-xcheck
+step scan_shift make --no-print-directory scan-shift GATE_NETLIST="$results/6_final.v"
+step reset_xcheck make --no-print-directory reset-xcheck GATE_NETLIST="$results/6_final.v"
 
 # crossings and resets on the RTL
 step crossing_check make --no-print-directory crossing-check
@@ -62,7 +73,7 @@ step reference_bench make --no-print-directory reference-bench IHP_NETLIST="$res
 step reference_compare make --no-print-directory reference-compare IHP_NETLIST="$results/6_final.v"
 
 # hand-off views
-step handoff make --no-print-directory handoff
+step handoff make --no-print-directory handoff HANDOFF_ODB="$results/6_final.odb" HANDOFF_GDS="$results/6_final.gds" HANDOFF_NETLIST="$results/6_final.v"
 
 echo
 cat "$out/summary.txt"
