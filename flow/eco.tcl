@@ -39,18 +39,17 @@ proc port_buffer {block port master} {
   set name [$port getName]
   set buffer [odb::dbInst_create $block $master "port_buffer_[string map {[ _ ] {}} $name]"]
   set inner [odb::dbNet_create $block "port_buffered_[string map {[ _ ] {}} $name]"]
+  # the port keeps its net, whose name the netlist writer gives to the port
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$port getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
   } else {
-    $port disconnect
-    $port connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
   }
   set pin [[lindex [$port getBPins] 0] getBBox]
   set core [$block getCoreArea]
@@ -59,6 +58,18 @@ proc port_buffer {block port master} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+# an output port that an earlier round moved to a net of another name gets its name back, so
+# that the netlist does not join the port to the old net of that name
+foreach port [$block getBTerms] {
+  set named [$block findNet [$port getName]]
+  set net [$port getNet]
+  if {$named ne "NULL" && $net ne "NULL" && [$named getId] != [$net getId]} {
+    $named rename "port_driven_[string map {[ _ ] {}} [$port getName]]"
+    $net rename [$port getName]
+    utl::info FLW 952 "net of port [$port getName] renamed"
+  }
+}
+
 set port_master [[ord::get_db] findMaster sg13g2_buf_2]
 set port_count 0
 foreach port [$block getBTerms] {
@@ -81,6 +92,51 @@ foreach port [$block getBTerms] {
 utl::info FLW 951 "$port_count ports given a buffer"
 
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# repair_design estimates its own wires, so the drivers of the pins over their slew or
+# capacitance limit on the extracted parasitics are made one size stronger
+proc stronger {master} {
+  set sizes {buf_1 buf_4 buf_2 buf_8 buf_4 buf_8 buf_8 buf_16 inv_1 inv_4 inv_2 inv_8 inv_4 inv_8 inv_8 inv_16}
+  if {[regexp {^sg13g2_((buf|inv)_\d+)$} $master -> size]} {
+    if {[dict exists $sizes $size]} {
+      return sg13g2_[dict get $sizes $size]
+    }
+    return ""
+  }
+  if {[regexp {^(sg13g2_\w+)_1$} $master -> stem] && [[ord::get_db] findMaster ${stem}_2] ne "NULL"} {
+    return ${stem}_2
+  }
+  return ""
+}
+set report [sta::with_output_to_variable report_text {
+  report_check_types -max_slew -max_capacitance -violators
+}]
+set drivers {}
+foreach line [split $report_text "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 0} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+    dict set drivers [regsub {/[^/]*$} [get_full_name $driver] ""] 1
+  }
+}
+set resized 0
+foreach name [dict keys $drivers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set target [stronger [[$inst getMaster] getName]]
+  if {$target ne ""} {
+    replace_cell $name $target
+    incr resized
+  }
+}
+utl::info FLW 953 "[dict size $drivers] drivers of pins over their limits, $resized made stronger"
 if {$::env(CEB_ECO_SETUP)} {
   repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 }
@@ -124,8 +180,11 @@ utl::info FLW 950 "[dict size $touched] nets rerouted after the repair"
 global_route -end_incremental
 
 detailed_route -output_drc $::env(CEB_ECO_REPORTS)/eco_route_drc.rpt -verbose 1
-if {[repair_antennas]} {
+set rounds 0
+while {[check_antennas] && $rounds < 4} {
+  repair_antennas
   detailed_route -output_drc $::env(CEB_ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+  incr rounds
 }
 check_antennas
 

@@ -66,17 +66,20 @@ flow-ci:
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
-# post-route repair as the flow variant eco, from the final database and the parasitics that the
-# signoff command extracted from it at the slow and fast corners
-ECO_PARASITICS ?= $(CURDIR)/build/signoff/base/parasitics
-FLOW_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ceb/eco
-FLOW_ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/ceb/eco
+# post-route repair as a flow variant (eco, then eco2 from eco), from a final database and the
+# parasitics that the signoff command extracted from it at the slow and fast corners
+ECO_FROM ?= base
+ECO_VARIANT ?= eco
+ECO_PARASITICS ?= $(CURDIR)/build/signoff/$(ECO_FROM)/parasitics
+ECO_INPUT := $(FLOW_WORK)/results/ihp-sg13g2/ceb/$(ECO_FROM)
+FLOW_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ceb/$(ECO_VARIANT)
+FLOW_ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/ceb/$(ECO_VARIANT)
 
 flow-eco:
 	mkdir -p $(FLOW_ECO_RESULTS) $(FLOW_ECO_REPORTS)
-	CEB_ECO_ODB=$(FLOW_RESULTS)/6_final.odb CEB_ECO_SDC=$(FLOW_RESULTS)/6_final.sdc CEB_ECO_SETUP=1 \
+	CEB_ECO_ODB=$(ECO_INPUT)/6_final.odb CEB_ECO_SDC=$(ECO_INPUT)/6_1_fill.sdc CEB_ECO_SETUP=1 \
 	  CEB_ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef CEB_ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
 	  CEB_ECO_OUT=$(FLOW_ECO_RESULTS) CEB_ECO_REPORTS=$(FLOW_ECO_REPORTS) \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
-	$(ORFS) FLOW_VARIANT=eco do-6_report
-	$(ORFS) FLOW_VARIANT=eco do-gds
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(ECO_VARIANT)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds

@@ -1,6 +1,37 @@
 sky130 reference
 ================
 
+Frozen RTL
+----------
+
+The frozen RTL (commit 5f8f32b) was synthesized again on sky130hd at 12.5 ns with the same
+settings (``make reference-synth``). ``reference/cell_count.py`` gives 38,052 logic cells, 1,827
+buffers, 2 ties, 8,993 flip-flops and 8 SRAMs. OpenSTA on the unplaced netlist, with ideal clocks
+and no wires, gives at the slow corner (ss_100C_1v60)::
+
+    worst slow slack -53.896 from u_evt_reset_sync.sync_stage2$_DFF_PN0_/Q to gen_front[0].u_candidate_queue.compare_free[1]$_DFF_PN0_/RESET_B
+    worst slow slack -3.731 from u_matcher.decide_absorbed$_DFF_PN0_/Q to u_event_queue.entry[0]$_DFFE_PP_/DE
+    hold slow: worst 0.039
+    electrical slow: 3953 slew, capacitance and fanout violations, 144 of them at SRAM pins
+
+and +4.094 ns on the same enable path at the typical corner. Both failing paths end on nets of
+thousands of pins that no buffer tree drives, the reset after its scan_mode bypass and the event
+queue's load enable, since the reference is never placed. Every other register path meets 12.5 ns
+at both corners.
+
+``make reference-bench`` with the current bench passed all twelve runs on the sky130 netlist at
+12.5 ns, and the IHP netlist of the first timing ECO of run route_5 passed them with the same cycle
+counts, word counts and worst latency (17 clk_evt edges) run by run. ``make reference-compare`` ran
+test=workload on both netlists at 8.70 ns::
+
+    build/reference/compare/sky130/test=workload.log: 20802 words
+    build/reference/compare/ihp/test=workload.log: 20802 words
+    0 words arrived at a different time
+    PASS 20802 words equal
+
+The sections below record the first comparison, made with the RTL and bench of commit 3f4783c
+against the synthesized IHP netlist.
+
 The RTL of commit 3f4783c (unchanged since 04fd1f9), with the wrappers of ``rtl/sky130`` in place of ``rtl/ihp``, was synthesized with the ORFS Yosys flow on sky130hd at 12.5 ns (``make -f reference/reference.mk reference-synth``). The settings are in ``reference/config.mk``: ABC_AREA = 1, an empty ADDER_MAP_FILE and SYNTH_ARGS = -noabc, with sky130_sram_2kbyte_1rw1r_32x512_8 as a black box from its typical Liberty. The netlist is ``build/reference/ceb_sky130.v``. It was never placed.
 
 Cells

@@ -19,3 +19,8 @@ route_2,5_1 global route repair,-0.255,-21.3,-2.19,0,,,setup on the worst 5% onl
 route_3,4_1 clock tree with SRAM branch and repair,-0.001,-19.2,0.050,,,,frozen RTL 5f8f32b; 1287 hold buffers; placement parasitics
 route_3,5_1 global route after repair and antenna repair,-4.424,-127.84,-0.067,0,,,Metal2 0.65 and Metal4 0.15; nets beside the column routed through the far strip
 route_4,5_1 global route after repair and antenna repair,0.014,0,-0.025,0,,,from the 4_cts.odb of route_3; Metal2 0.45 Metal3 0.3 Metal4 0.05 Metal5 0.05
+route_5,4_1 clock tree with SRAM branch and repair,0.041,-19.2,0.050,,,,scan_out gated by scan_mode; 1325 hold buffers; placement parasitics
+route_5,5_1 global route after repair and antenna repair,-0.076,-0.25,0.012,0,,,route_4 layer adjustments
+route_5,6 final (flow report),-0.342,-1.17,-0.119,0,0,,56 min detailed route with five antenna rounds; 11 fill cells cleared from the buffer corners
+route_5,signoff of the routed layout,-0.876,-13.54,-0.125,0,0,,53 slew and 22 capacitance pins over; 15 ports meet logic; drc lvs power ir gatesim pass
+route_5,eco signoff,-0.331,-2.45,-0.046,0,,,ECO on signoff SPEF; 16 port buffers; 20 slew and 7 capacitance pins over; 2 antenna nets; port net name fault on link_evt_data[59]

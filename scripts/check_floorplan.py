@@ -292,8 +292,15 @@ def check_scan(block):
                 miss(f"register {inst.getName()} scan enable is not scan_en")
             inst = following.get(inst.getName())
         end_kind, end = driver(block.findBTerm(f"scan_out[{chain}]").getNet())
+        gated = False
+        if end_kind == "inst" and re.match(r"sg13g2_and2_", end.getMaster().getName()):
+            gate_inputs = [driver(end.findITerm(pin).getNet()) for pin in ("A", "B")]
+            gated = ("port", "scan_mode") in gate_inputs
+            end_kind, end = next((item for item in gate_inputs if item != ("port", "scan_mode")), (None, None))
         if last is None or end_kind != "inst" or end.getName() != last.getName():
             miss(f"chain {chain} does not end on scan_out[{chain}]")
+        elif not gated:
+            miss(f"chain {chain} reaches scan_out[{chain}] without its scan_mode gate")
         if last is not None and "sync_stage1" in last.getName():
             miss(f"chain {chain} ends on a synchronizer's first stage {last.getName()}")
         print(f"scan chain {chain}: {length} registers on {clock}")

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 base=build/flow/results/ihp-sg13g2/ceb/base
-results=build/flow/results/ihp-sg13g2/ceb/eco
+results=build/flow/results/ihp-sg13g2/ceb/eco2
 out=build/signoff_all
 mkdir -p "$out"
 : > "$out/summary.txt"
@@ -40,11 +40,15 @@ if [ ! -f "$base/6_final.odb" ] || [ ! -f "$base/6_final.gds" ]; then
   exit 1
 fi
 
-# the timing ECO repairs on the parasitics that the signoff command extracts from the routed
-# database, so a copy of the configuration that names the routed files extracts them first
-sed -e "s|/ceb/eco/|/ceb/base/|" signoff/ceb.toml > "$out/ceb_routed.toml"
-step parasitics signoff run "$out/ceb_routed.toml" --only parasitics --out build/signoff/base -j "$threads"
-step eco make --no-print-directory flow-eco FLOW_CORES="$threads"
+# the timing ECO repairs on the parasitics that the signoff command extracts, so a copy of the
+# configuration that names the routed files extracts them first; a second round repairs what the
+# first round's changes moved
+sed -e "s|/ceb/eco2/|/ceb/base/|" signoff/ceb.toml > "$out/ceb_base.toml"
+step parasitics_base signoff run "$out/ceb_base.toml" --only parasitics --out build/signoff/base -j "$threads"
+step eco make --no-print-directory flow-eco ECO_FROM=base ECO_VARIANT=eco FLOW_CORES="$threads"
+sed -e "s|/ceb/eco2/|/ceb/eco/|" signoff/ceb.toml > "$out/ceb_eco.toml"
+step parasitics_eco signoff run "$out/ceb_eco.toml" --only parasitics --out build/signoff/eco -j "$threads"
+step eco2 make --no-print-directory flow-eco ECO_FROM=eco ECO_VARIANT=eco2 FLOW_CORES="$threads"
 if [ ! -f "$results/6_final.odb" ] || [ ! -f "$results/6_final.gds" ]; then
   echo "no final database or GDS after the ECO, so nothing else can run" | tee -a "$out/summary.txt"
   exit 1

@@ -1,0 +1,104 @@
+Run route_5 to GDS and the timing ECO
+=====================================
+
+Run ``route_5`` started from the placement of the frozen RTL with scan_out gated by scan_mode
+(``flow/scan_stitch.tcl``) and the global-route layer adjustments of route_4, and was taken to GDS
+with the fill cleared from the buffers' corners (``flow/macro_clearance.tcl``). The routed
+database was then signed off, and ``flow/eco.tcl`` repaired it as the flow variant ``eco`` on the
+signoff command's own parasitics.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (8 threads)
+     - result
+   * - global placement, resize, detailed placement
+     - 5 min
+     - 8 chains of 1,253, 1,253, 1,253, 1,253, 1,253, 1,253, 1,250 and 221 registers
+   * - clock tree and ``post_cts.tcl``
+     - 6 min
+     - setup +0.041 ns, hold +0.050 ns on placement parasitics; 1,325 hold buffers
+   * - global route and repair
+     - 5 min
+     - no overflow, 5.03 m of wire; setup -0.805 ns before repair; after repair and antenna repair -0.076 ns setup, +0.012 ns hold
+   * - detailed route
+     - 56 min
+     - 26,494 violations at the first pass, 0 after the ninth; then five rounds of antenna repair (76, 3, 1, 1 and 1 diodes), each followed by a detailed route
+   * - final report
+     - 3 min
+     - 11 fill cells removed beside the buffers; setup -0.342 ns and hold -0.119 ns in the flow's own report
+
+Sign-off of the routed database
+-------------------------------
+
+The signoff command on the route_5 files (``build/signoff/ceb`` before the ECO) passed the bench,
+gate-level runs on the final netlist, coverage, mutants, equivalence, the RTL comparison, crossings,
+structure, placement, macros, grid, routing, antennas, power, IR drop and LVS. It failed on timing
+and electrical limits::
+
+    fail setup/func/slow_1p08V_125C: -0.87647 ns (at least 0), gen_front[6].u_candidate_queue.head[0]$_DFF_PN1_/Q
+         to gen_front[6].u_ingress.busy$_DFF_PN1_/D; 64 of 18584 endpoints miss, by 13.54 ns in all
+    fail hold/func/slow_1p08V_125C: -0.12465 ns (at least 0), ... 21 of 18562 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.10907 ns (at least 0), ... 49 of 18562 endpoints miss
+    fail slew/func/slow_1p08V_125C: 53 pins over; worst place21037/A 3.043 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 22 pins over; worst u_fetcher.gen_channel[5].capture_word[8]$_DFF_P_/Q 449.2 fF (at most 300)
+    fail port_buffers: 15 ports meet logic with no buffer or pad between: scan_in[0], ...
+
+The flow's own final report read -0.342 ns, because its extraction takes the via resistances of
+the technology LEF, while the signoff command sets 20 ohm a cut on Via1 to Via4.
+
+Timing ECO
+----------
+
+``make flow-eco`` reads the routed database with the signoff command's slow and fast SPEF files,
+which gave exactly its figures (-0.876 ns setup, -0.125 ns hold). It then:
+
+* gave the 16 ports that met logic directly (8 scan_in, 7 scan_out and the tie-driven
+  ``link_evt_data[59]``) a buffer beside the pin,
+* repaired slew, capacitance and fanout with 20% margins (41, 90 and 21 violations; 69 buffers,
+  22 cells resized),
+* repaired setup to -0.122 ns on one endpoint (``gen_front[6].u_ingress.busy``) and hold with
+  94 buffers,
+* legalized only new and resized cells and routed the 537 touched nets again.
+
+The signoff command on the first ECO's layout (``build/signoff/eco_run``, stopped before drc)
+passed gate-level simulation, power, IR drop, LVS, routing, placement, macros, grid, clocks,
+crossings and parasitics, and failed on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - routed layout
+     - after the first ECO
+   * - setup, slow corner
+     - -0.876 ns, 64 endpoints
+     - -0.331 ns, 22 endpoints (``gen_front[6].u_ingress.busy``)
+   * - hold, fast corner
+     - -0.109 ns, 49 endpoints
+     - -0.046 ns, 1 endpoint
+   * - slew over, slow corner
+     - 53 pins
+     - 20 pins (worst an SRAM A_DIN pin, 0.742 ns against 0.595 ns)
+   * - capacitance over, slow corner
+     - 22 pins
+     - 7 pins (worst 415.7 fF against 300 fF)
+   * - antenna
+     - 0 nets
+     - 2 nets (ratios 329.6 and 211.2)
+   * - ports meeting logic
+     - 15
+     - 0
+
+The first ECO also introduced a fault: the buffer for the tie-driven output ``link_evt_data[59]``
+moved the port to a new net and left the old net, which carried the port's name, on the tie. The
+netlist writer then joined the port to that net, so equiv, rtl and structure found a loop and two
+drivers on ``link_evt_data[59]``. ``flow/eco.tcl`` now moves the cells to the new net and leaves
+the port on its own, and gives a port its net name back where an earlier round had moved it. The
+repair_design step estimates its own wires, so the second round also makes the drivers of the pins
+that are over their slew or capacitance limit on the extracted parasitics one size stronger, and
+repeats antenna repair and detailed routing up to four times.
