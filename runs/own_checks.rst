@@ -75,6 +75,15 @@ ratio of 220 or on any item without a ratio::
 The kit's unedited deck passes ``antenna_late_diode``, whose diode joins the net only through
 Metal3.
 
+Scan chain ends in the floorplan check
+--------------------------------------
+
+``make flow-floorplan-check`` follows each chain from its scan_in port to its scan_out port through
+the port's scan_mode gate. On the placement of run route_3, whose ports followed the last register
+directly::
+
+    MISS chain 0 reaches scan_out[0] without its scan_mode gate
+
 Clock-path slew
 ---------------
 

@@ -102,3 +102,39 @@ the port on its own, and gives a port its net name back where an earlier round h
 repair_design step estimates its own wires, so the second round also makes the drivers of the pins
 that are over their slew or capacitance limit on the extracted parasitics one size stronger, and
 repeats antenna repair and detailed routing up to four times.
+
+Second ECO round
+----------------
+
+``make flow-eco ECO_FROM=eco ECO_VARIANT=eco2`` started from the first round's layout and the
+signoff command's parasitics of it (setup -0.331 ns, hold -0.046 ns). It renamed the net of
+``link_evt_data[59]``, made 3 of the 5 drivers that it found over a limit stronger, repaired setup
+and hold (3 buffers), rerouted 59 nets, and needed four rounds of antenna repair (8, 3, 1 and 0
+nets) with a detailed route after each. It took 29 minutes on 6 threads.
+
+The signoff command on that layout (``signoff/ceb.toml``, run with ``--record``) passed structure,
+equivalence, the RTL comparison, gate-level simulation of every bench run, crossings, placement,
+macros, grid, routing, antennas, power, IR drop (0.10% on VDD, 0.15% on VSS), LVS, hold at every
+corner and slew. It failed on::
+
+    fail setup/func/slow_1p08V_125C: -0.91873 ns (at least 0), u_matcher.gen_window_copy[0].start_copy[31]$_DFF_P_/Q
+         to gen_front[1].u_candidate_queue.free[1]$_DFFE_PN0P_/D; 71 of 18584 endpoints miss, by 29.85 ns in all
+    fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_registers.active_config[42]$_DFF_PN0_/Q 341.9 fF (at most 300)
+
+The worst path runs from a matcher window copy through three sg13g2_buf_1 fanout buffers with
+118 to 207 fF each (1.09, 0.87 and 1.22 ns) that repair_design put in during the ECO::
+
+     2  176.6474    1.1176    1.0912    5.2438 ^ fanout23669/X (sg13g2_buf_1)
+     3  117.6826    0.7466    0.8692    6.1130 ^ fanout27248/X (sg13g2_buf_1)
+     8  207.1343    1.2972    1.2248    7.3378 ^ fanout27384/X (sg13g2_buf_1)
+
+repair_design sizes them on its own wire estimate, and the nets that the repair creates carry no
+extracted parasitics in the session, so neither it nor repair_timing saw these delays. Setup got
+worse from round to round (-0.876, -0.331 at the first round's end, -0.919 ns), so the ECO in
+its present form does not converge. The next change is to estimate the new nets' parasitics in
+the session after each edit, and to leave fanout repair out of the ECO. The flow's own final
+report on this layout read -0.316 ns.
+
+The first round was made with the ``flow/eco.tcl`` of commit ed32563, which had the port net fault
+described above; the second round's rename repaired it, and the committed script no longer makes
+it, so ``make signoff`` from a clean checkout would not repeat the first round exactly.

@@ -42,9 +42,9 @@ output_ns = [0.0, 3.6]
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ceb/base/1_2_yosys.v"
-# the layout after the post-route timing ECO (make flow-eco)
-odb = "build/flow/results/ihp-sg13g2/ceb/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ceb/eco/6_final.gds"
+# the layout after the second round of the post-route timing ECO (make flow-eco)
+odb = "build/flow/results/ihp-sg13g2/ceb/eco2/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ceb/eco2/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
