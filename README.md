@@ -2,55 +2,72 @@
 
 ALCESTER-CEB is the coincidence-window event builder of an eight-channel spectroscopy digitizer. It stamps each front-end hit with a coarse time, keeps it in that channel's 512 x 32 SRAM buffer, decides one candidate per clk_evt cycle against a programmable coincidence window with majority, required and veto masks, merges accepted events into timestamp order and sends them as 64-bit words to the readout link through an asynchronous FIFO. Configuration and read-backs travel in-band on the link. The block is implemented flat on IHP SG13G2 at 115 MHz, and the same RTL is synthesized on sky130hd at 80 MHz as a reference.
 
-![routed layout before finishing, run route_1](runs/layout.png)
+![routed layout after the timing ECO, run route_5](runs/layout.png)
 
-**The block is not signed off.** The RTL, bench and flow through placement are complete. The first routed run (route_1) reached a detailed route with no router violations but misses setup by 1.41 ns at global route and stopped before the finishing step, so no GDS and no full sign-off run exist yet (see Status).
+**The block is not signed off.** Run route_5 of the frozen RTL (commit 5f8f32b) was routed to GDS and repaired by a scripted post-route ECO, and `signoff run` was made on the result in both modes at every corner. It misses setup at the slow corner by 0.919 ns and the capacitance limit on four register outputs; every other item of the command passes. Every miss is listed in signoff/pending with its figure.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+Figures are from the signoff command on the final layout of run route_5 after its timing ECO (runs/signoff_eco2.rst, runs/signoff.csv, runs/route_5.rst), made at commit fda2fd3, unless the run column says otherwise.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_evt setup, slow corner, 5% OCV | 8.70 ns, WNS >= 0 | -0.010 ns after placement and setup repair (target at placement: -0.43 ns); -0.017 ns after the tree; -1.41 ns at global route | placement_2 (3f4783c), route_1 (RTL of 04fd1f9, flow of 44b9534) |
-| clk_link setup, slow corner | 8.0 ns | +1.616 ns after placement | placement_2, 3f4783c |
-| hold, slow and fast | 0.05 ns uncertainty | +0.054 ns slow, +0.021 ns fast after the tree; -0.52 ns fast at global route | route_1 |
-| SRAM clock lead at slow | about 1 ns | 0.91 to 1.11 ns; every macro input holds at both corners | route_1, runs/clock_tree.rst |
-| routing | no overflow, no violation | global route overflow 0; detailed route 0 violations; 54 antenna nets left | route_1, runs/routing.rst |
-| decisions per 1000 cycles | 1000 | 1000 | bench test=workload, signoff bench check |
-| output words per 1000 cycles | 1000 | 1000 | bench test=workload, signoff bench check |
-| accept latency after window close | at most 6 cycles | 3, at most 5 (RTL assertion, never fired) | bench, all runs |
-| accept to first record in link FIFO | at most 12 cycles | 9 | bench, all runs |
-| size (logic cells) | plan about 31,000, corrected to 36,700 | 36,656 at CANDIDATE_DEPTH 2 | trial synthesis, 09b91b6 |
-| outline | about 1.5:1, taller than wide | 1561.44 x 2343.60 um core (1.50:1) | placement_2 |
-| starting utilization | 52% | 51.96% | placement_2 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff --only mutants |
-| coverage | 90% lines and branches | passes | signoff --only coverage |
-| static IR drop | 3% per rail | not run yet | |
-| DRC, LVS | clean, no waiver | not run yet | |
-| sky130 reference | same cycle latency, equal word stream | all 12 runs of the bench of 3f4783c pass; 20,788 of 20,788 workload words equal to the synthesized IHP netlist (not yet rerun with the later bench or the final netlist) | runs/reference.rst |
+| clk_evt setup, slow corner, 5% OCV | 8.70 ns, slack >= 0 | -0.919 ns, 71 of 18,584 endpoints (matcher window copies to candidate queue state, through fanout buffers that the ECO added); -0.876 ns before the ECO | route_5 eco2 |
+| hold, every corner and mode | slack >= 0 | +0.034 ns; -0.125 ns at slow before the ECO | route_5 eco2 |
+| slew | Liberty and macro limits | met; 53 pins over before the ECO | route_5 eco2 |
+| capacitance | Liberty limits | 4 pins over at slow, worst u_registers.active_config[42] Q 341.9 fF against 300 fF | route_5 eco2 |
+| SRAM clock lead at slow | about 1 ns | within 0.17 ns of a 1 ns lead on all eight macros after the tree | route_5, clock tree log |
+| routing, antennas | no violation | 0 router violations, 0 antenna nets | route_5 eco2 |
+| DRC, LVS | clean, no waiver | DRC clean (main and extra decks, density not checked, SRAM inside not checked), LVS clean | route_5 eco2 |
+| static IR drop | 3% per rail | 0.10% on VDD, 0.15% on VSS, fed over the TopMetal1 pins | route_5 eco2 |
+| power, workload activity | reported | 56.5 mW at typical on the workload's activity, glitches not counted | route_5 eco2 |
+| decisions per 1000 cycles | 1000 | 1000 | bench test=workload |
+| output words per 1000 cycles | 1000 | 1000 | bench test=workload |
+| decision within 6 cycles of window close, first record in the link FIFO within 12 cycles of accept | RTL and bench assertions | never fired; worst window close to first word at the link port 18 clk_evt edges at 8.70 ns, clock crossing included | bench, all runs; reference-compare |
+| size (logic cells) | plan about 31,000, corrected to 36,700 | 39,061 at RTL freeze (5f8f32b) | signoff size |
+| outline | 52% starting utilization, 1.5:1 tall | core 1,568.64 x 2,354.94 um (51.96%), die 1,588.80 x 2,377.62 um | route_5, doc/specification.rst |
+| pin sides and order, macro orientation | the floorplan's | pass on the final database | make flow-layout-check |
+| TopMetal2 and TM2.bR | no shape, 5 um rule | no shape | make gds-topmetal2 |
+| antennas at the macro pins | ratio at most 200 (220 may stand) | 0 items in the stricter deck, 702 s | make gds-antenna |
+| scan | 8 chains, none mixing clocks | 1,253 x 6, 1,250 and 221 registers; every chain shifts | make scan-shift |
+| control outputs after reset | never unknown | none unknown | make reset-xcheck |
+| mutants, coverage | limits | 27 of 30 and 20 of 20; 90% lines and branches met | signoff, CI |
+| gate-level bench, equivalence, crossings | pass | pass on the final netlist | route_5 eco2 |
+| sky130 reference | same cycle latency, equal word stream | 38,052 logic cells; 12 of 12 runs at the IHP netlist's cycle counts; 20,802 of 20,802 workload words equal to the final IHP netlist | make reference-bench reference-compare |
 
 ## Status
 
-Closed: specification and interface, reference model, RTL at full size, the top-level testbench with mutants and coverage under sign-off, constraints for both modes, the flow through placement with scan, and the sky130 reference with its comparison against the synthesized IHP netlist.
+Closed: the specification and interface, the reference model, the RTL at full size (frozen at 5f8f32b), the top-level testbench with mutants and coverage in CI, constraints for both modes, the flow to GDS with scan, clock trees with the SRAM branch, antenna diodes at the macro pins, a scripted timing ECO, the project's own checks (scan shift, four-state reset, TopMetal2 and TM2.bR, stricter antenna deck, layout targets, clock-path slew guard), the hand-off views, and the sky130 reference.
 
-Open: timing at global route (the fetcher's read-address nets run round the SRAM column), antenna repair, the finishing step and GDS, the full sign-off run, the hand-off views, a scan shift simulation through every chain, and the measurements that sign-off does not make (TopMetal2 spacing, clock-path slew). signoff/pending lists every sign-off item that is not yet met. Known weaknesses are listed below.
+Open: setup at the slow corner (-0.919 ns after the ECO, -0.876 ns before it), four register outputs over their capacitance limit, and an ECO that estimates the parasitics of the nets it creates (runs/route_5.rst).
+
+`make signoff` (scripts/signoff_all.sh) chains the flow, the ECO, the signoff command and the own checks. Its steps were run one at a time on the same checkout (runs/route_5.rst, runs/signoff_eco2.rst); the whole target has not been run from a clean checkout.
 
 ## Known weaknesses
 
 - The flush handshake relies on the slower clock's period being at most 1.33 times the faster one's. At a ratio of 1.59 with late synchronizer phase bits, `make crossing-check` run at those periods accepts a stale command word after `rst_link_n` (runs/crossing_check.rst). The specified clocks give a ratio of 1.09.
 - Three mutants survive: a timebase bit that needs 2^23 cycles, an event-queue index bit that no input reaches at depth 2, and a repeated FIFO clear that changes no register.
-- Tie cells: 8,715 after placement, one for each register without a reset plus the SRAMs' constant pins, against about 2,000 estimated.
+- The flow's own timing reports read the technology LEF's via resistances and were 0.5 ns more hopeful than the signoff command at the slow corner (runs/route_5.rst), so repair is done on the signoff command's parasitics.
+- The routes beside the SRAM column are sensitive to the vertical tracks left to global routing: with Metal2 at 0.65 and Metal4 at 0.15 a route missed setup by 4.4 ns (runs/route_3.rst).
+- The kit's own TM2.bR code missed two wide TopMetal2 lines 3 um apart in a generated case (runs/own_checks.rst); the block draws nothing on TopMetal2, and the project's script measures the rule.
+- Tie cells: one for each register without a reset plus the SRAMs' constant pins, far above the early estimate of about 2,000.
 
 ## Use
 
-Required tools: the installed `signoff` command (the project's sign-off), Verilator, Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts ($FLOW_HOME), Icarus Verilog, and the IHP SG13G2 and sky130A kits in $PDK_ROOT.
+Required tools: the installed `signoff` command (the project's sign-off), Verilator, Icarus Verilog 13 or newer, Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts ($FLOW_HOME), KLayout with its Python module, and the IHP SG13G2 and sky130A kits in $PDK_ROOT.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants under signoff, then the flow through global placement with its checks, early sign-off and the floorplan check |
-| `make -f tb/tb.mk bench-all` | the bench at candidate depths 4, 2 and 6 |
-| `make flow-place` | the IHP flow through placement in build/flow |
-| `make crossing-check`, `make xcheck` | the flush and crossing check, and the four-state check |
+| `make -f tb/tb.mk bench-all` | the bench at the default candidate depth (2) and at depths 2 and 6 |
+| `make flow-final` | the IHP flow to the routed database and GDS in build/flow |
+| `make flow-eco` | the post-route timing ECO, as the flow variant eco, on the signoff command's parasitics |
+| `make signoff` | flow, ECO, the signoff command and every own check below, with a summary in build/signoff_all |
+| `make scan-shift`, `make reset-xcheck` | scan shift through every chain, and the four-state reset simulation, on the final netlist |
+| `make gds-topmetal2`, `make gds-antenna` | no TopMetal2 and the TM2.bR spacing, and the stricter antenna deck, on the final GDS |
+| `make flow-layout-check` | utilization, macros, keep-outs, pin sides and order on the final database |
+| `make crossing-check`, `make xcheck` | the flush and crossing check, and the four-state check of the RTL |
 | `make reference-synth reference-bench reference-compare` | the sky130 reference, its bench run and the word-stream comparison |
-| `make signoff` | everything from a clean checkout to GDS, then sign-off and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC by mode in build/handoff/views |
 
 `build/` is a link to a folder outside the checkout and is never committed. Documents are in doc/ (specification, interface, integration notes, design review) and run records in runs/.
