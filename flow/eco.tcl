@@ -1,5 +1,6 @@
-# post-route timing repair on the routed database, as a flow variant: repair on the final
-# report's extracted parasitics, legalize only new and resized cells, reroute the touched nets
+# post-route timing repair on the routed database, as a flow variant: repair on the parasitics
+# that the signoff command extracted, with placement estimates for the nets that the repair
+# creates or changes; legalize only new and resized cells, reroute the touched nets
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -12,16 +13,42 @@ read_sdc $::env(CEB_ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-if {[info exists ::env(CEB_ECO_SPEF_SLOW)]} {
-  read_spef -corner slow $::env(CEB_ECO_SPEF_SLOW)
-  read_spef -corner fast $::env(CEB_ECO_SPEF_FAST)
-} else {
-  read_spef $::env(CEB_ECO_SPEF)
+# placement estimates first, so that the resizer estimates every net that it creates or changes;
+# the extracted parasitics then replace the estimates on all nets that exist now, and nets that
+# the repair leaves alone keep them (without the estimates, new nets carried no wire at all)
+proc read_extracted {} {
+  estimate_parasitics -placement
+  if {[info exists ::env(CEB_ECO_SPEF_SLOW)]} {
+    read_spef -corner slow $::env(CEB_ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(CEB_ECO_SPEF_FAST)
+  } else {
+    read_spef $::env(CEB_ECO_SPEF)
+  }
 }
+read_extracted
 
 set block [ord::get_db_block]
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+proc eco_slack {step} {
+  set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
+  set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
+  set tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
+  utl::info FLW 954 [format "%-28s setup %.3f ns (TNS %.2f ns), hold %.3f ns" $step $setup $tns $hold]
+}
+proc eco_electrical {step} {
+  set report [sta::with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators
+  }]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {\(VIOLATED\)} $line]} {
+      incr count
+    }
+  }
+  utl::info FLW 955 "$step: $count pins over their slew or capacitance limit"
+  return $text
+}
+eco_slack "extracted parasitics"
+eco_electrical "extracted parasitics"
 
 # cells and places before the repair
 set before [dict create]
@@ -91,56 +118,76 @@ foreach port [$block getBTerms] {
 }
 utl::info FLW 951 "$port_count ports given a buffer"
 
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+eco_slack "port buffers"
 
-# repair_design estimates its own wires, so the drivers of the pins over their slew or
-# capacitance limit on the extracted parasitics are made one size stronger
+# the drivers of the pins over their slew or capacitance limit on the extracted parasitics are
+# made one size stronger, twice; resizing keeps every net, and so its extracted parasitics
 proc stronger {master} {
   set sizes {buf_1 buf_4 buf_2 buf_8 buf_4 buf_8 buf_8 buf_16 inv_1 inv_4 inv_2 inv_8 inv_4 inv_8 inv_8 inv_16}
   if {[regexp {^sg13g2_((buf|inv)_\d+)$} $master -> size]} {
-    if {[dict exists $sizes $size]} {
+    if {[dict exists $sizes $size] && "sg13g2_[dict get $sizes $size]" ni $::env(DONT_USE_CELLS)} {
       return sg13g2_[dict get $sizes $size]
     }
     return ""
   }
-  if {[regexp {^(sg13g2_\w+)_1$} $master -> stem] && [[ord::get_db] findMaster ${stem}_2] ne "NULL"} {
+  if {[regexp {^(sg13g2_\w+)_1$} $master -> stem] && [[ord::get_db] findMaster ${stem}_2] ne "NULL"
+      && "${stem}_2" ni $::env(DONT_USE_CELLS)} {
     return ${stem}_2
   }
   return ""
 }
-set report [sta::with_output_to_variable report_text {
-  report_check_types -max_slew -max_capacitance -violators
-}]
-set drivers {}
-foreach line [split $report_text "\n"] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
-    continue
+proc make_drivers_stronger {block round} {
+  set report_text [eco_electrical "before resize round $round"]
+  set drivers {}
+  foreach line [split $report_text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [regsub {/[^/]*$} [get_full_name $driver] ""] 1
+    }
   }
-  set pin [get_pins -quiet $pin_name]
-  if {[llength $pin] == 0} {
-    continue
+  set resized 0
+  foreach name [dict keys $drivers] {
+    # the timer's names escape brackets, so the instance is found through the timer
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set target [stronger [[$inst getMaster] getName]]
+    if {$target ne ""} {
+      replace_cell $name $target
+      incr resized
+    }
   }
-  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
-    dict set drivers [regsub {/[^/]*$} [get_full_name $driver] ""] 1
-  }
+  utl::info FLW 953 "round $round: [dict size $drivers] drivers of pins over their limits, $resized made stronger"
 }
-set resized 0
-foreach name [dict keys $drivers] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set target [stronger [[$inst getMaster] getName]]
-  if {$target ne ""} {
-    replace_cell $name $target
-    incr resized
-  }
-}
-utl::info FLW 953 "[dict size $drivers] drivers of pins over their limits, $resized made stronger"
+make_drivers_stronger $block 1
+make_drivers_stronger $block 2
+# edits made through odb leave nets marked for a new estimate, which repair_timing refuses
+# (EST-0104); a fresh estimate and the extracted parasitics again clear the marks
+read_extracted
+eco_slack "drivers made stronger"
+eco_electrical "drivers made stronger"
+
+# repair_design is left out: it counts antenna diodes as fanout, which the signoff command does
+# not, and its fanout buffers lengthened the matcher's broadcast nets in an earlier round
+
+# the setup margin allows for the new nets' placement estimates: on the routed layout of run
+# route_5, placement estimates of every net read the worst path at -0.017 ns, and the extracted
+# wires at -0.876 ns
+# buffer removal merges nets, which the incremental global router cannot follow (GRT-0703)
 if {$::env(CEB_ECO_SETUP)} {
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+  eco_slack "setup repair"
 }
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+eco_slack "hold repair"
+eco_electrical "after the repair"
 
 # only new and resized cells move
 set unchanged {}
