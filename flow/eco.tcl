@@ -181,8 +181,14 @@ eco_electrical "drivers made stronger"
 # route_5, placement estimates of every net read the worst path at -0.017 ns, and the extracted
 # wires at -0.876 ns
 # buffer removal merges nets, which the incremental global router cannot follow (GRT-0703)
+# a later round starts from a layout whose reroutes left guides that no longer reach every pin,
+# and buffering there stopped with RSZ-0074, so it sizes and swaps pins only
+set buffering {}
+if {![string match "*/base/*" $::env(CEB_ECO_ODB)]} {
+  set buffering -skip_buffering
+}
 if {$::env(CEB_ECO_SETUP)} {
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal {*}$buffering -verbose
   eco_slack "setup repair"
 }
 repair_timing -hold -hold_margin 0.05 -verbose
