@@ -136,16 +136,34 @@ proc stronger {master} {
   }
   return ""
 }
+# the drivers are chosen with the limits 5% tighter, since the timer here read 0 pins over where
+# the signoff command read one at 300.1 fF against 300 fF. The timer takes the tighter of the SDC
+# and Liberty limits, so a design limit of 0.285 pF also flags strong cells whose Liberty limit
+# is higher (0.3 pF times the drive strength): a capacitance counts only over 95% of that
 proc make_drivers_stronger {block round} {
-  set report_text [eco_electrical "before resize round $round"]
+  set_max_capacitance 0.285 [current_design]
+  set_max_transition 2.38 [current_design]
+  set report_text [eco_electrical "before resize round $round, limits 5% tighter"]
+  set_max_capacitance 4.8 [current_design]
+  set_max_transition 2.5074 [current_design]
   set drivers {}
+  set check ""
   foreach line [split $report_text "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+    if {[regexp {^max (slew|capacitance)} $line -> check]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+-\S+ \(VIOLATED\)} $line -> pin_name value]} {
       continue
     }
     set pin [get_pins -quiet $pin_name]
     if {[llength $pin] == 0} {
       continue
+    }
+    if {$check eq "capacitance"} {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {![regexp {_(\d+)$} $master -> drive] || $value <= 0.95 * 0.3 * $drive} {
+        continue
+      }
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
       dict set drivers [regsub {/[^/]*$} [get_full_name $driver] ""] 1
@@ -168,7 +186,9 @@ proc make_drivers_stronger {block round} {
 }
 make_drivers_stronger $block 1
 make_drivers_stronger $block 2
-# edits made through odb leave nets marked for a new estimate, which repair_timing refuses
+eco_electrical "Liberty limits again"
+
+# edits made through odb leave nets marked for a new estimate, which the resizer's commands refuse
 # (EST-0104); a fresh estimate and the extracted parasitics again clear the marks
 read_extracted
 eco_slack "drivers made stronger"
@@ -179,7 +199,8 @@ eco_electrical "drivers made stronger"
 
 # the setup margin allows for the new nets' placement estimates: on the routed layout of run
 # route_5, placement estimates of every net read the worst path at -0.017 ns, and the extracted
-# wires at -0.876 ns
+# wires at -0.876 ns; the second round's session read +0.111 ns where the signoff command then
+# read -0.069 ns
 # buffer removal merges nets, which the incremental global router cannot follow (GRT-0703)
 # a later round starts from a layout whose reroutes left guides that no longer reach every pin,
 # and buffering there stopped with RSZ-0074, so it sizes and swaps pins only
@@ -188,7 +209,7 @@ if {![string match "*/base/*" $::env(CEB_ECO_ODB)]} {
   set buffering -skip_buffering
 }
 if {$::env(CEB_ECO_SETUP)} {
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal {*}$buffering -verbose
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal {*}$buffering -verbose
   eco_slack "setup repair"
 }
 repair_timing -hold -hold_margin 0.05 -verbose
@@ -246,4 +267,5 @@ global_connect
 check_placement
 
 write_db $::env(CEB_ECO_OUT)/6_1_fill.odb
-write_sdc -no_timestamp $::env(CEB_ECO_OUT)/6_1_fill.sdc
+# the constraints are the input's: the session's own limits above stay out of them
+file copy -force $::env(CEB_ECO_SDC) $::env(CEB_ECO_OUT)/6_1_fill.sdc
