@@ -138,3 +138,73 @@ report on this layout read -0.316 ns.
 The first round was made with the ``flow/eco.tcl`` of commit ed32563, which had the port net fault
 described above; the second round's rename repaired it, and the committed script no longer makes
 it, so ``make signoff`` from a clean checkout would not repeat the first round exactly.
+
+ECO with estimated new nets
+---------------------------
+
+``flow/eco.tcl`` was then changed so that the session keeps the extracted parasitics where they
+still hold and estimates the rest:
+
+* ``estimate_parasitics -placement`` runs first and the signoff command's SPEF files are read over
+  it, so every net that exists keeps its extracted parasitics, and every net that the repair
+  creates or changes gets a placement estimate (before, such nets carried no wire at all). A
+  session that read the SPEF alone, then the estimate, then the SPEF again, gave -0.876 ns both
+  times, and -0.017 ns on the estimate alone; a hold repair pass after that left the setup figure
+  at -0.876 ns, so the resizer did not estimate the untouched nets again.
+* Edits made through odb (port buffers, resized drivers) leave nets marked for a new estimate, and
+  repair_timing then stops with EST-0104; the estimate and the SPEF are read again after them.
+* The drivers of pins over their slew or capacitance limit are found through the timer: the
+  earlier script looked the timer's names up in odb, where escaped brackets found no instance, so
+  it had made only the drivers without brackets in their names stronger (14 of 29 in the first
+  test, 3 of 5 in the second round above).
+* repair_design is left out: it counts antenna diodes as fanout, which the signoff command does
+  not, and its fanout buffers were the ones on the -0.919 ns path.
+* repair_timing runs without buffer removal, since merging nets stopped the incremental global
+  router with GRT-0703, and a round after the first sizes and swaps pins only, since buffering on
+  the first round's reroutes stopped with RSZ-0074 (their guides no longer reach every pin).
+* In the last form (commit 241a403) the drivers are chosen with limits 5% tighter (0.285 pF, a
+  capacitance counting only above 95% of 0.3 pF times the cell's drive strength, and 2.38 ns),
+  the setup margin is 0.3 ns, and the variant's SDC is the input's, so the session's own limits
+  stay out of it.
+
+Each result below is the signoff command's, run with ``--only parasitics,slack,electrical`` on
+the variant's files unless a full run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - eco.tcl
+     - session's own setup figure
+     - setup, slow corner
+     - hold
+     - electrical
+   * - routed layout (base)
+     -
+     -
+     - -0.876 ns, 64 endpoints
+     - -0.125 ns
+     - 76 slew and capacitance pins over
+   * - round 1 from base (``eco``)
+     - 39d064b
+     - -0.033 ns, margin 0.1 ns not reached; 29 drivers stronger, 15 buffers, 35 cells resized, 43 hold buffers, 504 nets rerouted
+     - -0.161 ns, 2 endpoints
+     - +0.043 ns
+     - 1 pin at 300.1 fF (limit 300 fF)
+   * - round 2 from round 1 (``eco2``)
+     - e349f1c
+     - +0.111 ns; 10 cells resized, 7 pin swaps, 1 hold buffer, 25 nets rerouted
+     - -0.069 ns, 1 endpoint (``gen_front[6].u_ingress.busy``)
+     - +0.051 ns
+     - the same pin at 300.1 fF
+   * - round 2 from round 1 (``eco3``)
+     - 241a403
+     - +0.147 ns; 9 drivers stronger, 33 cells resized, 13 pin swaps, 1 hold buffer, 118 nets rerouted
+     - +0.037 ns
+     - +0.048 ns
+     - pass
+
+The ``eco2`` row was also signed off in full by ``make signoff`` in a clean clone (below), with the
+same figures. The worst path of that row still ran through two gates that have only one size in
+the library, a nand4_1 and an o21ai_1 driving 64 and 86 fF of wire (1.09 and 1.06 ns at the slow
+corner); the ``eco3`` round recovered the rest by sizing the gates around them.
