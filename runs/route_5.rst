@@ -208,3 +208,59 @@ The ``eco2`` row was also signed off in full by ``make signoff`` in a clean clon
 same figures. The worst path of that row still ran through two gates that have only one size in
 the library, a nand4_1 and an o21ai_1 driving 64 and 86 fF of wire (1.09 and 1.06 ns at the slow
 corner); the ``eco3`` round recovered the rest by sizing the gates around them.
+
+make signoff from a clean clone
+-------------------------------
+
+``make signoff`` (``scripts/signoff_all.sh``, 8 threads) was started at 16:33 UTC in a fresh clone
+of commit cdf2bc8 under /var/cache, with an empty HOME and no build folder. Its flow step built
+the routed layout from synthesis in 4,734 s, and its routed database equals the route_5 layout
+above: placement gave the same legalized wirelength, and the first ECO round's session read the
+same figures (-0.876 ns setup, 76 pins over, 504 nets rerouted).
+
+* First run. The clone took commit 39d064b (``flow/eco.tcl`` only) while its flow was in detailed
+  routing, and commit e349f1c (``flow/eco.tcl`` only) between the two ECO rounds. Its signoff
+  step reported ``SIGNOFF FAIL ceb (not signed off): 26 passed; failed: record; open: slack,
+  electrical``: setup -0.069226 ns on one endpoint and the pin at 300.1 fF, as in the ``eco2`` row
+  above, and the record item failed against the figures of the earlier layout (-0.91873 ns). The
+  run was stopped in the stricter antenna deck, after the layout targets, clock-slew guard and
+  TopMetal2 steps had passed, to take the ECO's last form.
+* Second run. The clone took commits 241a403 (``flow/eco.tcl``) and a3d92b7 (signoff/pending
+  emptied, runs/signoff.csv from the ``eco3`` test layout), and ``make signoff`` was started again
+  at 18:58 UTC. No flow input changed since cdf2bc8 (``git diff --stat cdf2bc8 241a403`` lists
+  ``flow/eco.tcl`` alone), so make found the flow step up to date (11 s) and every later step ran
+  again. The machine's ../shared folder was linked beside the clone, so the lock item compared
+  the locked limits.
+
+.. list-table:: second run (commit a3d92b7), build/signoff_all/summary.txt of the clone
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - flow
+     - 11 s
+     - up to date
+   * - signoff command, --only parasitics on the routed layout
+     - 66 s
+     - pass
+   * - ECO round 1 (variant eco)
+     - 996 s
+     - session: 43 drivers stronger, setup +0.148 ns after 19 buffers, 59 cells resized, 20 pin
+       swaps; 43 hold buffers; 615 nets rerouted
+   * - signoff command, --only parasitics on round 1
+     - 69 s
+     - pass; round 2 read setup -0.061 ns and hold +0.046 ns on them
+   * - ECO round 2 (variant eco2)
+     - 905 s
+     - session: setup +0.220 ns after 25 cells resized and 18 pin swaps, 3 hold buffers, 74 nets
+       rerouted
+   * - signoff command, full
+     - 1,627 s
+     - ``SIGNOFF PASS ceb: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+
+The run passed every own check (runs/signoff_eco2.rst) and exited with status 0. Its record item
+compared the figures with those of the ``eco3`` test layout and passed; runs/signoff.csv was then
+renewed from the final layout by ``signoff run signoff/ceb.toml --only
+parasitics,slack,electrical,power,placement,routing,size,bench,exceptions,constrained --record``
+in the clone (setup +0.018519 ns, hold +0.050221 ns, 56.474 mW).

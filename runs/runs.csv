@@ -24,3 +24,8 @@ route_5,5_1 global route after repair and antenna repair,-0.076,-0.25,0.012,0,,,
 route_5,6 final (flow report),-0.342,-1.17,-0.119,0,0,,56 min detailed route with five antenna rounds; 11 fill cells cleared from the buffer corners
 route_5,signoff of the routed layout,-0.876,-13.54,-0.125,0,0,,53 slew and 22 capacitance pins over; 15 ports meet logic; drc lvs power ir gatesim pass
 route_5,eco signoff,-0.331,-2.45,-0.046,0,,,ECO on signoff SPEF; 16 port buffers; 20 slew and 7 capacitance pins over; 2 antenna nets; port net name fault on link_evt_data[59]
+route_5,eco2 signoff (eco.tcl of 5571f6d),-0.919,-29.85,0.034,0,0,,through fanout buffers of the first round's repair_design; 4 capacitance pins over; drc lvs power ir gatesim pass
+route_5,eco round 1 (eco.tcl of 39d064b; signoff --only),-0.161,-0.19,0.043,,,,estimated new nets; 2 endpoints; 1 capacitance pin at 300.1 fF
+route_5,eco2 round 2 (eco.tcl of e349f1c; make signoff in a clean clone),-0.069,-0.07,0.051,0,0,,1 endpoint; 1 capacitance pin at 300.1 fF; record failed against the older figures
+route_5,eco3 round 2 (eco.tcl of 241a403 on the 39d064b round 1; signoff --only),0.037,0,0.048,,,,electrical pass
+route_5,eco2 (make signoff of a3d92b7 in a clean clone),0.019,0,0.050,0,0,1.1597e+06,SIGNOFF PASS: 30 passed; 56.474 mW; drop 0.104% VDD and 0.152% VSS

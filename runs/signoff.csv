@@ -2,16 +2,16 @@ name,figure,value
 ceb,bench_cycles,41880
 ceb,bench_decisions_per_kcycle,1000
 ceb,bench_words_per_kcycle,1000
-ceb,cell_area_um2,1.15949e+06
+ceb,cell_area_um2,1.15974e+06
 ceb,core_area_um2,3.69405e+06
 ceb,die_area_um2,3.77756e+06
 ceb,excepted_endpoints,5086
 ceb,exceptions,16
-ceb,hold_slack_ns,0.048219
+ceb,hold_slack_ns,0.050221
 ceb,max_delays_ns,56.7
 ceb,period_ns,8.7
-ceb,power_mw,56.4777
-ceb,setup_slack_ns,0.037122
+ceb,power_mw,56.4739
+ceb,setup_slack_ns,0.018519
 ceb,synth_cells,49673
 ceb,timed_endpoints,41950
-ceb,wire_length_um,3.98149e+06
+ceb,wire_length_um,3.98191e+06
