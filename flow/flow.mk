@@ -9,7 +9,7 @@ FLOW_CORES ?= 8
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: flow-eco flow-layout-check flow-synth flow-floorplan flow-place-global flow-place flow-cts flow-global-route flow-route flow-final flow-layout-picture flow-early flow-floorplan-check flow-picture flow-ci flow-clean
+.PHONY: flow-eco flow-congestion-picture flow-layout-check flow-synth flow-floorplan flow-place-global flow-place flow-cts flow-global-route flow-route flow-final flow-layout-picture flow-early flow-floorplan-check flow-picture flow-ci flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -59,6 +59,11 @@ flow-picture:
 flow-layout-picture:
 	CEB_ODB=$(FLOW_FINAL) CEB_IMAGE=$(FLOW_WORK)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl
 	convert $(FLOW_WORK)/layout.png -colors 32 PNG8:$(CURDIR)/runs/layout.png
+
+# the routing congestion map of a variant's final report, cut to 32 colors
+FLOW_PICTURE_VARIANT ?= eco2
+flow-congestion-picture:
+	convert $(FLOW_WORK)/reports/ihp-sg13g2/ceb/$(FLOW_PICTURE_VARIANT)/final_congestion.webp.png -resize 480x -colors 32 PNG8:$(CURDIR)/runs/congestion.png
 
 flow-ci:
 	scripts/ci_flow.sh

@@ -264,3 +264,12 @@ compared the figures with those of the ``eco3`` test layout and passed; runs/sig
 renewed from the final layout by ``signoff run signoff/ceb.toml --only
 parasitics,slack,electrical,power,placement,routing,size,bench,exceptions,constrained --record``
 in the clone (setup +0.018519 ns, hold +0.050221 ns, 56.474 mW).
+
+Pictures
+--------
+
+runs/layout.png is the routed layout of the eco2 variant from that run (``make
+flow-layout-picture``, run by ``make signoff``). runs/congestion.png is the routing congestion map
+of the same variant's final report, written by ``make flow-congestion-picture`` from the clone's
+build: routing use is highest in the channels left and right of the SRAM column, where the nets
+between the ingress logic and the buffers' pins cross, and the eight SRAMs show as blocked.
