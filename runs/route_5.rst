@@ -271,5 +271,5 @@ Pictures
 runs/layout.png is the routed layout of the eco2 variant from that run (``make
 flow-layout-picture``, run by ``make signoff``). runs/congestion.png is the routing congestion map
 of the same variant's final report, written by ``make flow-congestion-picture`` from the clone's
-build: routing use is highest in the channels left and right of the SRAM column, where the nets
-between the ingress logic and the buffers' pins cross, and the eight SRAMs show as blocked.
+build: routing use is highest in the logic beside the SRAM column, most on its left half-way up,
+and the eight SRAMs show as blocked.
