@@ -225,14 +225,16 @@ same figures (-0.876 ns setup, 76 pins over, 504 nets rerouted).
   above, and the record item failed against the figures of the earlier layout (-0.91873 ns). The
   run was stopped in the stricter antenna deck, after the layout targets, clock-slew guard and
   TopMetal2 steps had passed, to take the ECO's last form.
-* Second run. The clone took commits 241a403 (``flow/eco.tcl``) and a3d92b7 (signoff/pending
-  emptied, runs/signoff.csv from the ``eco3`` test layout), and ``make signoff`` was started again
-  at 18:58 UTC. No flow input changed since cdf2bc8 (``git diff --stat cdf2bc8 241a403`` lists
-  ``flow/eco.tcl`` alone), so make found the flow step up to date (11 s) and every later step ran
-  again. The machine's ../shared folder was linked beside the clone, so the lock item compared
-  the locked limits.
+* Second run. The clone took commit 241a403 (``flow/eco.tcl``), and ``make signoff`` was started
+  again at 18:58 UTC. No flow input changed since cdf2bc8 (``git diff --stat cdf2bc8 241a403``
+  lists ``flow/eco.tcl`` alone), so make found the flow step up to date (11 s) and every later
+  step ran again. During its first ECO round the clone took commit a3d92b7 (signoff/pending
+  emptied, runs/signoff.csv from the ``eco3`` test layout, a record), which changes neither
+  ``scripts/signoff_all.sh`` nor ``flow/eco.tcl``; the signoff step read those two files later. The lock item's reference copy was made reachable from the clone's location for this
+  run, so the lock item compared the project's copies (it had nothing to compare, N/A, in the
+  first run).
 
-.. list-table:: second run (commit a3d92b7), build/signoff_all/summary.txt of the clone
+.. list-table:: second run (commits 241a403 and a3d92b7), build/signoff_all/summary.txt of the clone
    :header-rows: 1
 
    * - step

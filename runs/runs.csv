@@ -28,4 +28,4 @@ route_5,eco2 signoff (eco.tcl of 5571f6d),-0.919,-29.85,0.034,0,0,,through fanou
 route_5,eco round 1 (eco.tcl of 39d064b; signoff --only),-0.161,-0.19,0.043,,,,estimated new nets; 2 endpoints; 1 capacitance pin at 300.1 fF
 route_5,eco2 round 2 (eco.tcl of e349f1c; make signoff in a clean clone),-0.069,-0.07,0.051,0,0,,1 endpoint; 1 capacitance pin at 300.1 fF; record failed against the older figures
 route_5,eco3 round 2 (eco.tcl of 241a403 on the 39d064b round 1; signoff --only),0.037,0,0.048,,,,electrical pass
-route_5,eco2 (make signoff of a3d92b7 in a clean clone),0.019,0,0.050,0,0,1.1597e+06,SIGNOFF PASS: 30 passed; 56.474 mW; drop 0.104% VDD and 0.152% VSS
+route_5,eco2 (make signoff of 241a403 and a3d92b7 in a clean clone),0.019,0,0.050,0,0,1.1597e+06,SIGNOFF PASS: 30 passed; 56.474 mW; drop 0.104% VDD and 0.152% VSS

@@ -1,7 +1,7 @@
 Sign-off of run route_5 after the ECO, from make signoff
 ========================================================
 
-``make signoff`` in a clean clone (runs/route_5.rst, second run, commit a3d92b7) ran the flow
+``make signoff`` in a clean clone (runs/route_5.rst, second run, commits 241a403 and a3d92b7) ran the flow
 steps, both ECO rounds, ``signoff run signoff/ceb.toml --out build/signoff/ceb -j 8`` on the
 files of the flow variant eco2, and then the project's own checks. signoff/pending was empty.
 The lines below are copied from that run's build/signoff_all/signoff.log and summary.txt.

@@ -8,7 +8,7 @@ ALCESTER-CEB is the coincidence-window event builder of an eight-channel spectro
 
 ## Targets and results
 
-Figures are from `make signoff` at commit a3d92b7 in a clean clone: the signoff command on the final layout of run route_5 after its two ECO rounds (flow variant eco2) and the project's own checks (runs/signoff_eco2.rst, runs/route_5.rst), unless the run column says otherwise. runs/signoff.csv holds that layout's figures.
+Figures are from `make signoff` in a clean clone (commits 241a403 and a3d92b7): the signoff command on the final layout of run route_5 after its two ECO rounds (flow variant eco2) and the project's own checks (runs/signoff_eco2.rst, runs/route_5.rst), unless the run column says otherwise. runs/signoff.csv holds that layout's figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,7 +39,7 @@ Figures are from `make signoff` at commit a3d92b7 in a clean clone: the signoff 
 
 Closed: the specification and interface, the reference model, the RTL at full size (frozen at 5f8f32b), the top-level testbench with mutants and coverage in CI, constraints for both modes, the flow to GDS with scan, clock trees with the SRAM branch, antenna diodes at the macro pins, a scripted timing ECO in two rounds on the signoff command's parasitics, the signoff command's PASS on the final layout, the project's own checks (scan shift, four-state reset, TopMetal2 and TM2.bR, stricter antenna deck, layout targets, clock-path slew guard), the hand-off views, and the sky130 reference.
 
-`make signoff` (scripts/signoff_all.sh) chains the flow, the ECO, the signoff command and the own checks. It ran in a clone of commit cdf2bc8 with an empty HOME, where the flow step built everything from synthesis; the clone then took the ECO's later commits (flow/eco.tcl only, no flow input changed) and `make signoff` at a3d92b7 found the flow up to date and ran every later step again (runs/route_5.rst, section make signoff from a clean clone).
+`make signoff` (scripts/signoff_all.sh) chains the flow, the ECO, the signoff command and the own checks. It ran in a clone of commit cdf2bc8 with an empty HOME, where the flow step built everything from synthesis; the clone then took the ECO's later commits (flow/eco.tcl only, no flow input changed) and `make signoff` started at 241a403 (with a3d92b7's empty signoff/pending and record in place before its signoff step) found the flow up to date and ran every later step again (runs/route_5.rst, section make signoff from a clean clone).
 
 ## Known weaknesses
 
@@ -67,6 +67,7 @@ Required tools: the installed `signoff` command (the project's sign-off), Verila
 | `make scan-shift`, `make reset-xcheck` | scan shift through every chain, and the four-state reset simulation, on the final netlist |
 | `make gds-topmetal2`, `make gds-antenna` | no TopMetal2 and the TM2.bR spacing, and the stricter antenna deck, on the final GDS |
 | `make flow-layout-check` | utilization, macros, keep-outs, pin sides and order on the final database |
+| `make flow-layout-picture`, `make flow-congestion-picture` | runs/layout.png and runs/congestion.png of the final layout |
 | `make crossing-check`, `make xcheck` | the flush and crossing check, and the four-state check of the RTL |
 | `make reference-synth reference-bench reference-compare` | the sky130 reference, its bench run and the word-stream comparison |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists and SDC by mode in build/handoff/views |
