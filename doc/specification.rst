@@ -264,7 +264,9 @@ The size is the synthesized netlist's logic cell count, buffers and tie cells as
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times taller than wide. The core area is the synthesized cell area plus the eight macros (8 x 150,650 um2) divided by the starting utilization of 0.52, and ``flow/core.tcl`` computes it from the synthesized netlist. At RTL freeze (commit 5f8f32b, run route_3) the logic cells, ABC's buffers and the tie cells aside, cover 714,088 um2, so the core is 1,568.64 um by 2,354.94 um (1.50:1, 3.694 mm2) and the die, with a margin of 10.08 um in x and 11.34 um in y on each side, is 1,588.80 um by 2,377.62 um.
+The outline is a rectangle 1.5 times taller than wide, fixed at RTL freeze. The core area is the synthesized cell area plus the eight macros (8 x 150,650 um2) divided by the starting utilization of 0.52. At RTL freeze (commit 5f8f32b, run route_3) the logic cells, ABC's buffers and the tie cells aside, cover 714,088 um2, so the core area is (714,088 + 1,205,201) / 0.52 = 3,690,940 um2. At 1.5:1 that is 1,568.64 um by 2,352.96 um, rounded up to whole sites (0.48 um) and rows (3.78 um) as 1,568.64 um by 2,354.94 um (3.694 mm2). The column of buffers needs 8 x (219.77 + 3.78) + 4 x 80 + 3 x 40 + 2 x 20 = 2,268.4 um, which fits. The die adds a margin of 10.08 um in x and 11.34 um in y on each side and is 1,588.80 um by 2,377.62 um (3.778 mm2).
+
+The flow settings give the core (10.08, 11.34) to (1,578.72, 2,366.28) and the die (0, 0) to (1,588.80, 2,377.62) as numbers, so a later netlist change leaves the outline in place. The floorplan check fails when the placed database or the settings differ from them, and reports the starting utilization, which must not exceed 52%.
 
 The eight SRAMs (685.49 um by 219.77 um, every signal pin on one long edge) stand in one column in the middle of the core, channel 0 at the south. They are paired: channel 2j is mirrored so that its pins face up, channel 2j+1 is unmirrored with its pins facing down, and the pair shares an 80 um pin channel. Pairs stand back to back with a 40 um gap, so the column is 4 x (2 x 219.77 + 80) + 3 x 40 = 2,198 um tall. The pin channels hold the write-data and address registers and the read capture flops of both SRAMs.
 

@@ -35,16 +35,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 8000
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/core.tcl
+# outline frozen at RTL freeze: 52% starting utilization with the eight macros, 1.5:1 tall
+export CORE_AREA = 10.08 11.34 1578.72 2366.28
+export DIE_AREA = 0 0 1588.80 2377.62
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export CEB_UTILIZATION = 0.52
-export CEB_ASPECT_RATIO = 1.5
-# die margin in x and y: whole sites and whole rows
-export CEB_CORE_MARGIN = 10.08 11.34
 
 # macros, pins and supply
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

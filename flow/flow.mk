@@ -80,11 +80,26 @@ ECO_INPUT := $(FLOW_WORK)/results/ihp-sg13g2/ceb/$(ECO_FROM)
 FLOW_ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/ceb/$(ECO_VARIANT)
 FLOW_ECO_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/ceb/$(ECO_VARIANT)
 
+ECO_KEYED := $(ECO_INPUT)/6_final.odb $(ECO_INPUT)/6_1_fill.sdc \
+  $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef
+
+# a round is kept while its inputs' content is unchanged; the SPEF date line is left out of the key,
+# because every extraction writes a new one
 flow-eco:
-	mkdir -p $(FLOW_ECO_RESULTS) $(FLOW_ECO_REPORTS)
-	CEB_ECO_ODB=$(ECO_INPUT)/6_final.odb CEB_ECO_SDC=$(ECO_INPUT)/6_1_fill.sdc CEB_ECO_SETUP=1 \
-	  CEB_ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef CEB_ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
-	  CEB_ECO_OUT=$(FLOW_ECO_RESULTS) CEB_ECO_REPORTS=$(FLOW_ECO_REPORTS) \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(ECO_VARIANT)
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	@for file in $(ECO_KEYED); do test -s $$file || { echo "flow-eco: $$file is missing or empty"; exit 1; }; done
+	@{ echo "$(ECO_FROM) $(ECO_VARIANT) $(FLOW_CORES)"; \
+	  for file in $(ECO_KEYED); do grep -a -v '^\*DATE ' $$file | sha256sum; done; \
+	  cat $(FLOW_CONFIG) $(CURDIR)/flow/*.tcl | sha256sum; } | sha256sum | cut -d' ' -f1 > $(FLOW_WORK)/$(ECO_VARIANT).key.new
+	@if [ -s $(FLOW_ECO_RESULTS)/6_final.odb ] && [ -s $(FLOW_ECO_RESULTS)/6_final.gds ] && [ -s $(FLOW_ECO_RESULTS)/6_final.v ] \
+	  && cmp -s $(FLOW_WORK)/$(ECO_VARIANT).key.new $(FLOW_ECO_RESULTS)/eco.key; then \
+	  echo "flow-eco: $(ECO_VARIANT) kept, its inputs are unchanged (key $$(cat $(FLOW_ECO_RESULTS)/eco.key))"; \
+	else \
+	  rm -f $(FLOW_ECO_RESULTS)/eco.key && mkdir -p $(FLOW_ECO_RESULTS) $(FLOW_ECO_REPORTS) && \
+	  CEB_ECO_ODB=$(ECO_INPUT)/6_final.odb CEB_ECO_SDC=$(ECO_INPUT)/6_1_fill.sdc CEB_ECO_SETUP=1 \
+	    CEB_ECO_SPEF_SLOW=$(ECO_PARASITICS)/slow_1p08V_125C.spef CEB_ECO_SPEF_FAST=$(ECO_PARASITICS)/fast_1p32V_m40C.spef \
+	    CEB_ECO_OUT=$(FLOW_ECO_RESULTS) CEB_ECO_REPORTS=$(FLOW_ECO_REPORTS) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(ECO_VARIANT) && \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report && \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds && \
+	  mv $(FLOW_WORK)/$(ECO_VARIANT).key.new $(FLOW_ECO_RESULTS)/eco.key; \
+	fi

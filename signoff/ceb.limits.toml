@@ -79,3 +79,9 @@ min = 1000
 [[goal]]
 figure = "bench_words_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: 52% starting utilization with the eight macros, 1.5:1 tall
+# (core 1,568.64 x 2,354.94 um, die 1,588.80 x 2,377.62 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3778000
