@@ -350,7 +350,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
      - as for rst_evt_n
      - as for rst_link_n
 
-The minimum length of either reset is 2 cycles of its own clock. The other clock must run, and the slower clock's period must be at most 1.33 times the faster one's (the specified clocks give 1.09), because each side ignores the other's flush phase for a fixed number of its own cycles after its reset. The flush ends at most 12 cycles of the slower clock after the later release, plus any time that a word on the link waits for link_evt_ready. No port accepts a transfer while the logic behind it is in reset or flushing: fe_busy is high and cmd_ready is low.
+The minimum length of either reset is 2 cycles of its own clock. The other clock must run, and the slower clock's period must be at most 1.33 times the faster one's (the specified clocks give 1.09), because each side ignores the other's flush phase for a fixed number of its own cycles after its reset. The flush ends at most 12 cycles of the slower clock after the later release. When rst_evt_n is asserted alone while a word is presented on the link, the flush waits until that word is transferred. No further word is presented once the flush has started, so the flush waits for one word at most. While link_evt_ready stays low the flush lasts as long as the stall, without a limit of its own, and it ends at most 12 cycles of the slower clock after the later of the release and the clk_link edge at which the held word is transferred. While the flush waits for the word, fe_busy is high and cmd_ready is low. No port accepts a transfer while the logic behind it is in reset or flushing: fe_busy is high and cmd_ready is low.
 
 After every flush the first word that the block writes into the link FIFO is a restart word. Its restart number counts flushes, and rst_evt_n sets it to 0, so the restart word after any rst_evt_n carries 1. Words in the link FIFO and an event partly written are lost. The next word after the restart word is a header 0, a read-back word or another restart word, never part of an abandoned event. Command words in the command FIFO and a packet partly decoded are lost, and the decoder then discards every packet until a RESUME whose data word equals the latest restart number. The host sends it once it has read that restart word, and then sends again the commands that were not confirmed. A command that the host sent before it saw the restart word is therefore never executed out of order.
 

@@ -215,7 +215,11 @@ Clocks
      - east edge, centre
      - link FIFO read side, command FIFO write side, link ports
 
-The two clocks are asynchronous. Only these signals cross between them: the pointers of the link FIFO and the command FIFO (Gray coded, through two-stage ceb_sync), the FIFO storage read by the other side (qualified by the synchronized pointer), and the flush request and acknowledge. The constraints bound each pointer and flush crossing, and each FIFO's storage to its read side, with a maximum delay of the destination period and no hold check.
+The two clocks are asynchronous. Only these signals cross between them: the pointers of the link FIFO and the command FIFO (Gray coded, through two-stage ceb_sync), the FIFO storage read by the other side (qualified by the synchronized pointer), and the flush request and acknowledge. Each of these crossings has a maximum delay counted without clock latency and no hold check.
+
+A Gray pointer, and likewise the flush phase of each domain (idle 00, blocked 10, cleared 11, released 01), changes one bit per step and can step once per source period. Its bits are synchronized one by one, so the destination can sample a value that the source never held once the skew between two bits reaches the source period. Every pointer and flush-phase crossing, in both directions, is therefore bounded at half the shorter period, 4.0 ns in functional mode and 20 ns in scan shift. The other half of the shorter period is left for the launch clock skew between the bits, which the bound does not see.
+
+The FIFO words are bounded from the write side's storage to the read clock. A word is written on a write clock edge, and the write pointer that shows it is published one write period later. The first synchronizer stage can take the new pointer at the first read clock edge after it is published, because a pointer path has only a maximum delay and may be as short as the register's own delay. The second stage takes it one read period later, and the word is captured on the next read edge, by the link FIFO's output register or by the command decoder once read_valid is high. A word is therefore captured no earlier than one write period and two read periods after it was written, and it is not written again before the read pointer that frees it has crossed back. The pointer's upper bound does not enter this margin, because only its shortest delay decides how early the word is read. The word paths keep a maximum delay of one read period (8.0 ns for link FIFO words, 8.70 ns for command FIFO words), which leaves one write period and one read period, 16.7 ns less the capture register's setup time, for the clock skew within each domain between the word registers, the published pointer, the first synchronizer stage and the capture register.
 
 Every register group with an enable is clocked through ceb_clock_gate: candidate entries, leaf and link FIFO words, command FIFO words, register groups and counters. The event queue entries are the exception and load through an enable, because their bits spread along the buffer column toward the eight read engines. Gated branches of that extent were clocked up to 2.8 ns late at the fast corner once routed (runs, Global route of run route_2). The IHP wrapper uses sg13g2_slgcp_1 and the sky130 one sky130_fd_sc_hd__sdlclkp_1. The SRAM clock pins are on a branch of their own that arrives about 1 ns before the pin registers and capture flops at the slow corner, because the macro's input hold at slow is up to 1.4 ns.
 

@@ -162,3 +162,130 @@ Not checked
 The bench replaces ceb_sync by its model and does not run the RTL's own ceb_sync. The restart word,
 the RESUME protocol at the ports and the resets of the whole block are left to the top-level
 testbench, which was not run for this record. Nothing was run on a netlist.
+
+Gray pointer bound
+------------------
+
+The crossing constraints bounded each Gray pointer and flush phase at the destination period, 8.70 ns
+into clk_evt and 8.0 ns into clk_link. A pointer sent from clk_link can step every 8.0 ns, so under
+that bound bit 0 may take 8.6 ns and bit 1 only 0.5 ns. When bit 1 steps one period after bit 0, the
+two wires show bit 1 new and bit 0 old for 100 ps, a value that the source never held, and timing
+still passes. The bench did not see this, because its synchronizer model drew every delay below the
+destination period and nothing compared a synchronized value with the source.
+
+The constraints now bound every pointer and flush-phase crossing at half the shorter period,
+``0.5 * min(evt_period, link_period)``, which is 4.0 ns. The word bounds stay at the read period
+(Specification, Clocks). The synchronizer model takes each synchronizer's bound from the set_max_delay
+on its first stage, which ``tests/crossing/crossing_bounds.tcl`` reads from the constraints at the
+run's clock periods, and draws each bit's delay, per change, up to that bound. A run fails when the
+constraints can't be read or name no synchronizer. At every capture the model checks that the value
+taken was held by the source within the bound and the metastability window before the edge. A change
+of more than one bit (the pointer clear of a flush) and a change less than a clock period after the one
+before (the asynchronous reset of a flush phase) are left out of that check. ``+wire_delayN=PS`` fixes
+the delay of bit N, capped at the bound, and ``CROSSING_SDC`` names another constraints file. The run
+``review`` is the case above: bit 0 at 8.6 ns and bit 1 at 0.5 ns on every synchronizer.
+
+A check that a synchronized pointer moves by at most one step per capture would fail on correct
+hardware. With a pointer stepping every 8.0 ns and captured every 8.70 ns, the link FIFO's read
+pointer moved by two steps in 726 of 31,453 clk_evt captures of a 0.3 ms run of seed 21 (a probe in
+a scratch build, not part of the target), with no capture out of step.
+
+The old bound is the committed constraints file before this change (``git show
+bba86dd:constraints/ceb_crossings.sdc``), copied to ``build/checks_crossing/old_bound``::
+
+   make -f tests/tests.mk crossing-check CHECK_BUILD=build/checks_crossing/old_full \
+       CROSSING_SDC=build/checks_crossing/old_bound/ceb_crossings.sdc
+
+   review                 FAIL   11 s  RESULT seed=51 errors=116 out_of_step=116 gray_checks=487842 flushes=710 stretched=6 longest=9.60 held=131 link_words=31796 command_words=22869
+   ERROR 7243497: u_flush_control.u_link_phase_sync captured 00, which the source did not hold in the last 8850 ps
+     source 01 from 7242902
+     source 11 from 7234907
+     source 10 from 7172635
+   crossing-check FAIL, 24 of 24 runs finished, 160 s
+
+In that capture the clk_link phase stepped from cleared (11) to released (01) 7,995 ps after bit 0
+rose. Bit 0's rise arrived at 7,243,507 ps and bit 1's fall at 7,243,402 ps, so the clk_evt edge at
+7,243,497 ps took idle (00). Besides ``review``, the six random runs without skew and ``stall_2`` fail
+on the old bound, from the random delays alone, and no run fails on the words. With the committed
+constraints every run passes::
+
+   make -f tests/tests.mk crossing-check CHECK_BUILD=build/checks_crossing
+
+   review                 PASS   10 s  RESULT seed=51 errors=0 out_of_step=0 gray_checks=487760 flushes=716 stretched=8 longest=9.14 held=166 link_words=32995 command_words=23745
+   crossing-check PASS, 24 of 24 runs finished, 149 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraints
+     - Failing runs
+     - Captures out of step in ``review``
+     - Longest flush (slow cycles)
+     - Wall time
+   * - old bound (destination period)
+     - 8 of 24
+     - 116
+     - 10.45
+     - 160 s
+   * - half the shorter period
+     - 0 of 24
+     - 0
+     - 9.20
+     - 149 s
+
+With the tighter bound the skew runs give the flush phase at most 4.0 ns more wire than the pointers,
+where they gave it nearly a destination period before, so their longest flush fell from 10.45 to 9.20
+slow cycles.
+
+Word held through rst_evt_n
+---------------------------
+
+The flush bench now checks, from the first rst_link_n on, that once link_evt_valid is high it stays
+high with link_evt_data unchanged until a clk_link edge at which link_evt_ready is high, unless
+rst_link_n is asserted in between. It also checks that the clk_evt side stays in its flush while the
+clk_link side is flushing with a word presented, and that a ceb_ingress driven by the flush, with
+running and the channel enable tied high, keeps busy high in every clk_evt cycle after a cycle of
+flush or reset. The runs ``stall_1`` and ``stall_2`` hold link_evt_ready low through about half of the
+resets, which are then rst_evt_n alone, from 1 to 20 clk_link cycles before the reset until up to
+400 clk_link cycles after its release.
+They fail when no word was held on the link through rst_evt_n and taken afterwards (``held``), or when
+no flush was stretched beyond 12 slow cycles from the release (``stretched``). Each flush is still
+checked to end within 12 slow cycles of the later of the release and the transfer of the held word::
+
+   stall_1                PASS   10 s  RESULT seed=41 errors=0 out_of_step=0 gray_checks=496135 flushes=473 stretched=180 longest=9.00 held=276 link_words=21542 command_words=17361
+   stall_2                PASS    9 s  RESULT seed=42 errors=0 out_of_step=0 gray_checks=497527 flushes=420 stretched=185 longest=9.00 held=256 link_words=19536 command_words=16254
+
+Three copies of rtl/ in ``build/checks_crossing`` each break one of these, and each fails all four
+runs of ``make -f tests/tests.mk crossing-check CROSSING_RTL=DIR CROSSING_RUNS="sweep_evt random_1
+stall_1 stall_2"``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - First failure in stall_1
+   * - bad_withdraw
+     - link_evt_valid also falls while link_flush_active is high
+     - link_evt_valid fell before the word was taken
+   * - bad_noidle
+     - the clk_link side publishes blocked without waiting for link_output_idle
+     - evt flush ended while a word was held on the link
+   * - bad_nobusy
+     - flush_active removed from busy_next in ceb_ingress
+     - fe_busy low in a cycle after an evt flush or reset cycle
+
+On bad_withdraw the older check of the held word fails as well.
+
+Not checked
+-----------
+
+The model gives no launch clock skew, and the FIFO words reach the read side without delay, so the
+word bounds are covered by the derivation alone. The constraints were read by OpenROAD on the
+analysis database in ``build/analysis`` only to see that the 4.0 ns bound applies to the synchronizer
+first stages. No timing of the final layout was run with them. A flush phase can change twice within
+about 1 ns when its domain's reset is asserted right after a clocked step (released 01, idle 00 and
+then blocked 10, 1,035 ps apart in random_1), so the other side can take cleared (11) for one
+capture. The model leaves such changes unchecked. The word checks pass with them, but the case was
+not proven harmless. The top-level testbench as committed at bba86dd was run for reset_evt with
+seeds 1 to 3, and passed.

@@ -2,6 +2,7 @@
 #   make crossing-check                   flush handshake and both FIFOs across the clocks
 #   make xcheck                           no control output unknown after reset
 #   make crossing-check CROSSING_RTL=DIR  either of them on another RTL folder
+#   make crossing-check CROSSING_SDC=FILE CROSSING_RUNS=review  one run on other crossing constraints
 #   make xcheck XCHECK_RTL=DIR
 
 TESTS_MK := $(lastword $(MAKEFILE_LIST))
@@ -16,11 +17,14 @@ CHECK_TIMEOUT ?= 300
 
 # The flush bench takes tests/crossing/ceb_sync_model.sv in place of the
 # RTL's ceb_sync, so every synchronized bit gets its own random wire delay.
+# Each synchronizer's delay bound is read from the set_max_delay on its first
+# stage in CROSSING_SDC, at the run's clock periods.
 CROSSING_RTL ?= rtl
+CROSSING_SDC ?= constraints/ceb_crossings.sdc
 CROSSING_BUILD ?= $(CHECK_BUILD)/crossing
 CROSSING_COMMON := $(CROSSING_RTL)/ceb_pkg.sv $(CROSSING_RTL)/ihp/ceb_clock_gate.sv tests/models/sg13g2_slgcp_1.v
 CROSSING_FLUSH_FILES := $(CROSSING_COMMON) tests/crossing/ceb_sync_model.sv \
-	$(addprefix $(CROSSING_RTL)/,ceb_reset_sync.sv ceb_flush_control.sv ceb_link_fifo.sv ceb_command_fifo.sv) \
+	$(addprefix $(CROSSING_RTL)/,ceb_reset_sync.sv ceb_flush_control.sv ceb_link_fifo.sv ceb_command_fifo.sv ceb_ingress.sv) \
 	tests/crossing/ceb_flush_tb.sv
 CROSSING_COMMAND_FILES := $(CROSSING_COMMON) $(CROSSING_RTL)/ceb_command.sv $(CROSSING_RTL)/ceb_registers.sv \
 	tests/crossing/ceb_command_tb.sv
@@ -29,11 +33,17 @@ CROSSING_COMMAND_FILES := $(CROSSING_COMMON) $(CROSSING_RTL)/ceb_command.sv $(CR
 # one reset alone at its minimum length in 100 ps steps across a period of
 # the other clock (1 rst_evt_n, 2 rst_link_n). Random runs apply resets
 # alone and together, of random length, at random times and just after a
-# flush. +skew=1 lets pointer bits arrive up to a cycle before the flush
-# phase bits. The period pairs stay within a ratio of 1.3 either way.
+# flush. +skew=1 lets pointer bits arrive up to the bound before the flush
+# phase bits. +stall=1 holds the link stalled through about half of the
+# resets, which are then rst_evt_n alone. The review run fixes the wire delay of bit 0
+# at 8.6 ns and of bit 1 at 0.5 ns, each capped at its bound. The period
+# pairs stay within a ratio of 1.3 either way.
+CROSSING_EVT_PERIOD := 8700
+CROSSING_LINK_PERIOD := 8000
 CROSSING_SLOW_EVT := +evt_period=10400 +link_period=8000
 CROSSING_SLOW_LINK := +evt_period=8000 +link_period=10400
 CROSSING_TIME := +time=1500000000
+CROSSING_SHORT_TIME := +time=700000000
 crossing.command := command
 crossing.sweep_evt := flush +seed=11 +sweep=1
 crossing.sweep_link := flush +seed=12 +sweep=2
@@ -55,17 +65,21 @@ crossing.skew_3 := flush +seed=33 $(CROSSING_TIME) +skew=1 +evt_period=7919 +lin
 crossing.skew_4 := flush +seed=34 $(CROSSING_TIME) +skew=1 +evt_period=9137 +link_period=7919
 crossing.skew_5 := flush +seed=35 $(CROSSING_TIME) +skew=1 $(CROSSING_SLOW_EVT)
 crossing.skew_6 := flush +seed=36 $(CROSSING_TIME) +skew=1 $(CROSSING_SLOW_LINK)
-CROSSING_RUNS := command \
+crossing.stall_1 := flush +seed=41 $(CROSSING_SHORT_TIME) +stall=1
+crossing.stall_2 := flush +seed=42 $(CROSSING_SHORT_TIME) +stall=1 +evt_period=8000 +link_period=8700
+crossing.review := flush +seed=51 $(CROSSING_SHORT_TIME) +wire_delay0=8600 +wire_delay1=500
+CROSSING_RUNS ?= command \
 	sweep_evt sweep_link sweep_evt_skew sweep_link_skew \
 	sweep_evt_slow_evt sweep_link_slow_evt sweep_evt_slow_link sweep_link_slow_link \
 	random_1 random_2 random_3 random_4 random_5 random_6 \
-	skew_1 skew_2 skew_3 skew_4 skew_5 skew_6
+	skew_1 skew_2 skew_3 skew_4 skew_5 skew_6 \
+	stall_1 stall_2 review
 CROSSING_LOGS := $(patsubst %,$(CROSSING_BUILD)/%.log,$(CROSSING_RUNS))
 
 crossing-check:
 	@rm -rf $(CROSSING_BUILD)
 	@mkdir -p $(CROSSING_BUILD)
-	@echo "crossing-check on $(CROSSING_RTL)"
+	@echo "crossing-check on $(CROSSING_RTL) with $(CROSSING_SDC)"
 	@start=$$(date +%s); \
 	$(MAKE) -f $(TESTS_MK) --no-print-directory -k -j $(CHECK_THREADS) crossing-runs; \
 	status=$$?; \
@@ -86,12 +100,21 @@ $(CROSSING_BUILD)/command.vvp: $(CROSSING_COMMAND_FILES)
 	@iverilog -g2012 -o $@ -s ceb_command_tb $^ > $(CROSSING_BUILD)/command.build 2>&1 \
 		|| { cat $(CROSSING_BUILD)/command.build; echo "FAIL command bench build"; exit 1; }
 
-# A run fails on a non-zero exit, a time-out, any ERROR line, or a missing
-# or non-zero RESULT line.
+# A run fails on a bound that can't be read from CROSSING_SDC, a non-zero
+# exit, a time-out, any ERROR line, or a missing or non-zero RESULT line.
 $(CROSSING_BUILD)/%.log: $(CROSSING_BUILD)/flush.vvp $(CROSSING_BUILD)/command.vvp
 	@start=$$(date +%s); \
+	arguments="$(wordlist 2,$(words $(crossing.$*)),$(crossing.$*))"; \
+	evt=$$(echo "$$arguments" | sed -n 's/.*+evt_period=\([0-9]*\).*/\1/p'); \
+	link=$$(echo "$$arguments" | sed -n 's/.*+link_period=\([0-9]*\).*/\1/p'); \
+	evt=$${evt:-$(CROSSING_EVT_PERIOD)}; \
+	link=$${link:-$(CROSSING_LINK_PERIOD)}; \
+	bounds=$$(tclsh tests/crossing/crossing_bounds.tcl $(CROSSING_SDC) $$evt $$link) \
+		|| { echo "$*: FAIL, no crossing bounds from $(CROSSING_SDC)"; exit 1; }; \
+	echo "bounds $$bounds" | tr '\n' ' ' > $@.part; \
+	echo >> $@.part; \
 	timeout $(CHECK_TIMEOUT) vvp -n $(CROSSING_BUILD)/$(firstword $(crossing.$*)).vvp \
-		$(wordlist 2,$(words $(crossing.$*)),$(crossing.$*)) > $@.part 2>&1; \
+		+evt_period=$$evt +link_period=$$link $$arguments $$bounds >> $@.part 2>&1; \
 	status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	result=$$(grep '^RESULT' $@.part | tail -n 1); \

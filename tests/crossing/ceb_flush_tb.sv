@@ -13,6 +13,7 @@ module ceb_flush_tb;
   longint slow_period;
   longint run_time = 20000000;
   int sweep = 0;
+  int stall = 0;
   int seed = 1;
   int random_state;
 
@@ -22,6 +23,7 @@ module ceb_flush_tb;
     void'($value$plusargs("time=%d", run_time));
     void'($value$plusargs("sweep=%d", sweep));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stall=%d", stall));
     random_state = seed;
     void'($urandom(random_state));
     slow_period = (evt_period > link_period) ? evt_period : link_period;
@@ -140,6 +142,41 @@ module ceb_flush_tb;
     .test_mode         (1'b0)
   );
 
+  // one channel's ingress, always running, so that only the flush and the
+  // reset raise its busy
+  logic hit_valid = 0;
+  logic fe_busy;
+
+  ceb_ingress u_ingress (
+    .clk                  (clk_evt),
+    .reset_n              (evt_reset_n),
+    .test_mode            (1'b0),
+    .hit_valid            (hit_valid),
+    .hit_energy           ('0),
+    .hit_fine             ('0),
+    .busy                 (fe_busy),
+    .sample_time          ('0),
+    .running              (1'b1),
+    .channel_enable       (1'b1),
+    .flush_active         (evt_flush_active),
+    .queue_occupancy      ('0),
+    .queue_oldest_valid   (1'b0),
+    .queue_oldest_address ('0),
+    .protect_valid        (1'b0),
+    .protect_address      ('0),
+    .engine_active        (1'b0),
+    .engine_address       ('0),
+    .push_valid           (),
+    .push_time            (),
+    .push_address         (),
+    .buffer_write_enable  (),
+    .buffer_write_address (),
+    .buffer_write_data    (),
+    .hit_count            (),
+    .drop_count           (),
+    .idle                 ()
+  );
+
   // random start state of every control flop, pointer and word
   initial begin
     #1;
@@ -227,6 +264,7 @@ module ceb_flush_tb;
   int ready_percent = 60;
   int command_percent = 40;
   int read_percent = 50;
+  logic link_stalled = 0;
 
   initial begin
     for (int i = 0; i < SEQUENCE_LIMIT; i++) begin
@@ -250,6 +288,7 @@ module ceb_flush_tb;
       write_data <= {link_write_seq[31:0], ~link_write_seq[31:0]};
     end
     read_ready <= ($urandom_range(0, 99) < read_percent);
+    hit_valid <= $urandom;
   end
 
   // command writer and link reader
@@ -266,7 +305,7 @@ module ceb_flush_tb;
       cmd_valid <= ($urandom_range(0, 99) < command_percent);
       cmd_data <= {command_write_seq[15:0], ~command_write_seq[15:0]};
     end
-    link_evt_ready <= ($urandom_range(0, 99) < ready_percent);
+    link_evt_ready <= !link_stalled && ($urandom_range(0, 99) < ready_percent);
   end
 
   // checking starts once both resets were applied and a flush has ended
@@ -384,6 +423,55 @@ module ceb_flush_tb;
     if (checking && link_flush_active && cmd_ready) fail("cmd_ready during a link flush");
   end
 
+  // a word on the link stays until it is taken, through rst_evt_n as well,
+  // from the first rst_link_n on
+  logic link_word_held = 0;
+  logic [63:0] link_word_data;
+  logic link_word_in_evt_reset = 0;
+  logic link_reset_since_edge = 0;
+  int held_through_evt_reset = 0;
+
+  always @(negedge rst_link_n) link_reset_since_edge = 1;
+
+  always @(posedge clk_link) begin
+    if (link_applied && link_word_held && !link_reset_since_edge) begin
+      if (link_evt_valid !== 1'b1) begin
+        fail("link_evt_valid fell before the word was taken");
+      end else if (link_evt_data !== link_word_data) begin
+        fail($sformatf("link_evt_data changed from %h to %h before the word was taken", link_word_data, link_evt_data));
+      end
+    end
+    if (link_reset_since_edge || link_evt_valid !== 1'b1) begin
+      link_word_held = 0;
+      link_word_in_evt_reset = 0;
+    end else if (link_evt_ready === 1'b1) begin
+      if (link_word_in_evt_reset) held_through_evt_reset++;
+      link_word_held = 0;
+      link_word_in_evt_reset = 0;
+    end else begin
+      link_word_held = 1;
+      link_word_data = link_evt_data;
+      if (!rst_evt_n) link_word_in_evt_reset = 1;
+    end
+    link_reset_since_edge = !rst_link_n;
+  end
+
+  // the flush waits for a word held on the link, and the channel stays busy
+  logic evt_flushing_before = 1;
+
+  always @(posedge clk_link) begin
+    if (checking && link_flush_active && link_evt_valid && !evt_flush_active) begin
+      fail("evt flush ended while a word was held on the link");
+    end
+  end
+
+  always @(posedge clk_evt) begin
+    if (checking && (evt_flushing_before || !evt_reset_n) && fe_busy !== 1'b1) begin
+      fail("fe_busy low in a cycle after an evt flush or reset cycle");
+    end
+    evt_flushing_before = evt_flush_active || !evt_reset_n;
+  end
+
   // sampled at the falling edge, checked 1 ps later
   always @(negedge clk_link) begin
     logic asserted;
@@ -406,6 +494,7 @@ module ceb_flush_tb;
   logic measuring = 0;
   real longest = 0;
   int flushes = 0;
+  int stretched = 0;
 
   always @(posedge rst_evt_n) begin
     later_release = $time;
@@ -431,6 +520,7 @@ module ceb_flush_tb;
       start = (held_until > later_release) ? held_until : later_release;
       cycles = real'($time - start) / real'(slow_period);
       flushes++;
+      if (real'($time - later_release) / real'(slow_period) > 12.0) stretched++;
       if (cycles > longest) longest = cycles;
       if (cycles > 12.0) fail($sformatf("flush ended %0.2f slow cycles after the later release", cycles));
       measuring = 0;
@@ -457,6 +547,9 @@ module ceb_flush_tb;
   // stimulus
   int link_words_at_end;
   int command_words_at_end;
+  int out_of_step;
+  int gray_checks;
+  logic stall_ended = 0;
 
   initial begin
     #2;
@@ -500,7 +593,10 @@ module ceb_flush_tb;
           gap = $urandom_range(0, 60000);
         end
 
-        // sometimes just after one side has left its flush, mostly on that side
+        // sometimes just after one side has left its flush, mostly on that side,
+        // unless a stall has outlasted the flush
+        if (stall_ended && (choice == 1 || choice == 2)) choice = 3;
+        stall_ended = 0;
         if (choice == 1 || choice == 2) begin
           wait (evt_flush_active || link_flush_active);
           if (choice == 1) @(negedge link_flush_active);
@@ -511,7 +607,19 @@ module ceb_flush_tb;
         end
 
         #(gap);
-        pulse_reset(which, ($urandom_range(0, 2) == 0) ? $urandom_range(3, 8) : 2);
+
+        // with +stall=1, about half of the resets are rst_evt_n alone with the link stalled
+        if (stall != 0 && $urandom_range(0, 1)) begin
+          link_stalled = 1;
+          repeat ($urandom_range(1, 20)) @(posedge clk_link);
+          pulse_reset(RESET_EVT, ($urandom_range(0, 2) == 0) ? $urandom_range(3, 8) : 2);
+          if ($urandom_range(0, 1)) repeat ($urandom_range(0, 20)) @(posedge clk_link);
+          else repeat ($urandom_range(20, 400)) @(posedge clk_link);
+          link_stalled = 0;
+          stall_ended = 1;
+        end else begin
+          pulse_reset(which, ($urandom_range(0, 2) == 0) ? $urandom_range(3, 8) : 2);
+        end
         write_percent = $urandom_range(20, 100);
         ready_percent = $urandom_range(10, 100);
         command_percent = $urandom_range(10, 100);
@@ -526,8 +634,19 @@ module ceb_flush_tb;
     if (evt_flush_active || link_flush_active) fail("flush still active 2 us after the last release");
     if (link_words == link_words_at_end) fail("no link word after the last flush");
     if (command_words == command_words_at_end) fail("no command word after the last flush");
-    $display("RESULT seed=%0d errors=%0d flushes=%0d longest=%0.2f link_words=%0d command_words=%0d",
-             seed, errors, flushes, longest, link_words, command_words);
+    if (stall != 0 && held_through_evt_reset == 0) fail("no word was held on the link through rst_evt_n");
+    if (stall != 0 && stretched == 0) fail("no flush was stretched by a stalled link");
+
+    // out-of-step captures count as errors
+    out_of_step = u_link_fifo.u_read_pointer_sync.errors + u_link_fifo.u_write_pointer_sync.errors
+                + u_command_fifo.u_read_pointer_sync.errors + u_command_fifo.u_write_pointer_sync.errors
+                + u_flush_control.u_link_phase_sync.errors + u_flush_control.u_evt_phase_sync.errors;
+    gray_checks = u_link_fifo.u_read_pointer_sync.checked + u_link_fifo.u_write_pointer_sync.checked
+                + u_command_fifo.u_read_pointer_sync.checked + u_command_fifo.u_write_pointer_sync.checked
+                + u_flush_control.u_link_phase_sync.checked + u_flush_control.u_evt_phase_sync.checked;
+    errors += out_of_step;
+    $display("RESULT seed=%0d errors=%0d out_of_step=%0d gray_checks=%0d flushes=%0d stretched=%0d longest=%0.2f held=%0d link_words=%0d command_words=%0d",
+             seed, errors, out_of_step, gray_checks, flushes, stretched, longest, held_through_evt_reset, link_words, command_words);
     $finish;
   end
 
