@@ -295,6 +295,10 @@ def documented_pins(path):
     return pins
 
 
+def pin_text(pin):
+    return f"on the {pin[0]} edge on {pin[1]} at ({pin[2]:.3f}, {pin[3]:.3f}) width {pin[4]:.3f}"
+
+
 def check_pin_table(block):
     path = os.environ.get("CEB_PIN_TABLE", "doc/integration.rst")
     documented = documented_pins(path)
@@ -322,7 +326,7 @@ def check_pin_table(block):
         if here[:2] != there[:2] or any(abs(a - b) > PIN_TOLERANCE for a, b in zip(here[2:], there[2:])):
             different += 1
             if different <= 5:
-                miss(f"pin {name} is placed at {here}, the pin table of {path} gives {there}")
+                miss(f"pin {name} is placed {pin_text(here)}, the pin table of {path} gives {pin_text(there)}")
     if different > 5:
         miss(f"{different} pins in all differ from the pin table of {path}")
     print(f"pin table: {len(placed)} placed pins against {len(documented)} rows of {path}")
