@@ -14,6 +14,7 @@ all: lint bench
 -include tests/gate/gate.mk
 -include flow/gds_checks.mk
 -include flow/handoff.mk
+-include flow/integration.mk
 
 SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -21,7 +22,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  +define+FUNCTIONAL $(SRAM_MODEL) tests/models/sg13g2_slgcp_1.v $(RTL_FILES) --top-module ceb
+	  +define+FUNCTIONAL tb/lint.vlt $(SRAM_MODEL) tests/models/sg13g2_slgcp_1.v $(RTL_FILES) --top-module ceb
 
 ci:
 	scripts/ci.sh

@@ -189,6 +189,7 @@ module ceb_tb;
   int unsigned hit_rate [8];
   int burst_left [8];
   bit access_all_channels = 0;
+  bit stimulus_idle = 0;
   bit hold_valid = 0;
   int hold_valid_after = 0;
   int script_cycle [$];
@@ -299,6 +300,11 @@ module ceb_tb;
   bit prev_valid_pending = 0;
   logic [63:0] prev_data;
   bit link_reset_since_edge = 0;
+
+  // the word pending on a stalled link when rst_evt_n is asserted alone
+  bit held_word_watch = 0;
+  bit held_word_taken = 0;
+  logic [63:0] held_word;
 
   // read-back expectations
   readback_t readback_queue [$];
@@ -519,7 +525,7 @@ module ceb_tb;
     edge_time.push_back($realtime);
 
     // next cycle's hits
-    begin
+    if (!stimulus_idle) begin
       logic [7:0] valid;
       logic [111:0] energy;
       logic [31:0] fine;
@@ -559,6 +565,8 @@ module ceb_tb;
       fe_hit_valid <= valid;
       fe_hit_energy <= energy;
       fe_hit_fine <= fine;
+    end else begin
+      fe_hit_valid <= '0;
     end
   end
 
@@ -605,6 +613,17 @@ module ceb_tb;
       if (prev_valid_pending && !link_reset_since_edge && !link_in_reset) begin
         if (link_evt_valid !== 1'b1) fail("link_evt_valid fell before its word was taken");
         else if (link_evt_data !== prev_data) fail("link_evt_data changed before its word was taken");
+      end
+    end
+    if (held_word_watch && outputs_judged) begin
+      checks++;
+      if (link_evt_valid !== 1'b1 || link_evt_data !== held_word) begin
+        fail($sformatf("the word held over rst_evt_n was dropped or changed (valid %b, data %016h, held %016h)",
+                       link_evt_valid, link_evt_data, held_word));
+        held_word_watch = 0;
+      end else if (transfer) begin
+        held_word_watch = 0;
+        held_word_taken = 1;
       end
     end
     prev_valid_pending = (link_evt_valid === 1'b1) && !transfer;
@@ -2325,6 +2344,10 @@ module ceb_tb;
         end
         default: begin
           wait_held_word(5000);
+          if (link_evt_valid !== 1'b1) fail("no word pending on the stalled link at rst_evt_n");
+          held_word = link_evt_data;
+          held_word_watch = 1;
+          held_word_taken = 0;
           reset_with_access(1, 0, random_range(2, 4), 0, 0);
           repeat (25) @(posedge clk_link);
           held_wait = $realtime - last_release;
@@ -2332,6 +2355,10 @@ module ceb_tb;
         end
       endcase
       resume_after_evt_reset(run, held_wait);
+      if (round % 3 == 2) begin
+        checks++;
+        if (!held_word_taken) fail("the word held over rst_evt_n was never taken");
+      end
       start_block();
     end
     stop_hits();
@@ -2520,6 +2547,106 @@ module ceb_tb;
     $display("fe_busy answers a stop %0d and a start %0d cycles after a SNAPSHOT right before the CTRL write", stop, first_start);
   endtask
 
+  // hits on both sides of the carry into timebase bit 23, which takes an idle stretch of over 2^23 cycles
+  localparam int TIMEBASE_CARRY_BIT = 23;
+
+  task automatic timebase_hits(int cycles);
+    for (int k = 0; k < 8; k++) hit_rate[k] = 2500;
+    wait_evt(cycles);
+    stop_hits();
+    wait_quiet(40, 20000);
+    read_known(TIME_LOW);
+    read_known(TIME_HIGH);
+    wait_commands(20000);
+  endtask
+
+  task automatic test_timebase();
+    config_t run = make_config('h90, 2, 0, 0, 'hFF);
+    int carry_edge;
+    power_up();
+    calibrate(run);
+    start_block();
+    timebase_hits(400);
+    if (!gen_offset_known[gen_now]) begin
+      fail("timebase not found before the idle stretch");
+      return;
+    end
+
+    // idle stretch up to shortly before the carry
+    carry_edge = gen_offset[gen_now] + (1 << TIMEBASE_CARRY_BIT);
+    stimulus_idle = 1;
+    wait_evt(carry_edge - 300 - evt_cycle);
+    stimulus_idle = 0;
+    timebase_hits(600);
+    checks++;
+    if (hit_cycle.size() == 0 || hit_cycle[hit_cycle.size() - 1] <= carry_edge + 100)
+      fail("no hits taken after the carry into timebase bit 23");
+    finish_generation();
+    read_counters();
+    read_configuration();
+    wait_commands(20000);
+  endtask
+
+  // a start written while a stalled link keeps the block busy waits for idle, so the pair taken before
+  // the stop is decided on the old window and the pair after the start on the new one
+  task automatic start_while_stalled();
+    config_t wide = make_config('h100, 2, 0, 0, 'hFF);
+    config_t narrow = make_config('h40, 2, 0, 0, 'hFF);
+    int taken_before;
+    int drops_before;
+    int accepts_before;
+    stop_hits();
+    wait_quiet(40, 20000);
+    stop_block(20);
+    configure(wide);
+    start_block();
+
+    // the output path fills until every channel drops its hits, then a pair that only the wide window joins
+    ready_mode = 1;
+    for (int k = 2; k < 8; k++) hit_rate[k] = 4000;
+    wait_evt(500);
+    taken_before = hit_cycle.size();
+    drops_before = drop_cycle.size();
+    wait_evt(100);
+    stop_hits();
+    wait_evt(2);
+    checks++;
+    if (hit_cycle.size() != taken_before || drop_cycle.size() == drops_before)
+      fail("the stalled link did not back up the matcher");
+    sb_match(gen_now);
+    accepts_before = ex_candidate.size();
+    script_base = evt_cycle + 30;
+    script_hit(0, 0, 0, 101);
+    script_hit(8, 1, 0, 102);
+    wait_evt(70);
+
+    write_register(CTRL, 0);
+    sb_epoch_after(commands_queued - 1, narrow);
+    configure(narrow);
+    write_register(CTRL, 1);
+    wait_commands(20000);
+    wait_evt(100);
+    ready_mode = 0;
+    expect_busy_low(8'hFF, 5000);
+    if (epoch_after_command >= 0) fail("no stop was seen on fe_busy after CTRL.run was cleared");
+    active = narrow;
+    known_running = 1;
+    sb_match(gen_now);
+    checks++;
+    if (ex_candidate.size() != accepts_before + 1) fail("the pair before the stop does not form one event on the wide window");
+
+    // the same pair after the start is two rejects
+    script_base = evt_cycle + 10;
+    script_hit(0, 0, 0, 103);
+    script_hit(8, 1, 0, 104);
+    wait_evt(60);
+    wait_quiet(40, 20000);
+    read_known(ACCEPTS);
+    read_known(REJECTS);
+    read_configuration();
+    wait_commands(20000);
+  endtask
+
   // stop, matching-register writes and restart with candidates pending
   task automatic test_restart();
     config_t current = make_config('h100, 2, 0, 0, 'hFF);
@@ -2587,6 +2714,7 @@ module ceb_tb;
       read_configuration();
       wait_commands(20000);
     end
+    start_while_stalled();
     run_control();
     stop_hits();
     wait_quiet(40, 20000);
@@ -2599,6 +2727,7 @@ module ceb_tb;
   // watchdog
   initial begin
     #(4.0e6);
+    if (test_name == "timebase") #(1.0e8);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL watchdog");
     $finish;
@@ -2629,6 +2758,7 @@ module ceb_tb;
       "reset_link": test_reset_link();
       "reset_min": test_reset_min();
       "restart": test_restart();
+      "timebase": test_timebase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d clk_evt cycles, %0d words received, %0d checks, largest event %0d records, %0d latencies checked (worst %0d clk_evt edges)",

@@ -8,7 +8,8 @@
 
 TB_BUILD ?= build/tb
 TB_THREADS ?= 4
-TB_RUNS ?= workload directed busy busy:2 stall history reset_evt reset_link reset_min reset_min:2 restart restart:3
+# timebase idles through 2^23 clk_evt cycles, about 90 s, too long for the sign-off runs in design.json
+TB_RUNS ?= workload directed busy busy:2 stall history reset_evt reset_link reset_min reset_min:2 restart restart:3 timebase
 SEED ?= 1
 DEPTH ?= default
 EVT_PERIOD_NS ?= 8.70
