@@ -72,3 +72,18 @@ The plan was reviewed before design work by working concrete cases through it: o
      - serious
      - the FIFO pointers have no asynchronous reset; each side freezes them and clears them on its own clock only after the other side has acknowledged that its ports are blocked
      - ``make crossing-check`` (randomly delayed synchronizer wires with pointers arriving before the flush phase; it fails on a copy whose pointers take an asynchronous reset); test=reset_min
+   * - S3
+     - The block runs with WINDOW 64 and one event waits behind a stalled link. The host clears CTRL.run, writes WINDOW 16 and sets CTRL.run at once. STATUS.idle is still clear when run rises, so the matcher's copy is not loaded and the run goes on with a window of 64 while the register reads 16.
+     - serious
+     - a start while the block is not idle is held pending with every busy high, and the matcher's copy is loaded when the block becomes idle
+     - test=restart, directed round after the random rounds: with the link stalled until every channel drops hits, a hit pair 8 cycles apart forms one event on WINDOW 0x100, then CTRL is cleared, WINDOW is written to 0x40 and CTRL is set while the link is still stalled. The same pair sent after the start must give two rejects, checked through ACCEPTS and REJECTS against the bench's matching, and the ACTIVE registers must read 0x40. It fails on copies whose start does not wait for idle or whose matcher keeps the old window.
+   * - S4
+     - link_evt_valid is high and link_evt_ready low when rst_evt_n is asserted alone. One rule drops valid during the flush, which breaks the valid and ready protocol; the other holds the word and lets the flush wait, so the flush has no bound in cycles.
+     - serious
+     - the word on the link is held until it is taken, and the flush waits for it. Only one word can be waiting, the flush lasts as long as the stall and ends at most 12 cycles of the slower clock after the later of the release and the transfer, and fe_busy stays high meanwhile (Interface, Resets and flushes)
+     - test=reset_evt (rounds with rst_evt_n asserted while a word is pending: the word stays on the link with valid high until taken, and is taken after the recovery); the link monitor of every test; ``make crossing-check`` runs stall_1 and stall_2 (valid never falls and the data never changes before the transfer, through rst_evt_n alone with the link stalled; it fails on copies that drop valid or do not wait)
+   * - S5
+     - The Gray pointers into clk_evt were bounded at the clk_evt period (8.70 ns) but can change every 8.0 ns. With 8.6 ns on bit 0 and 0.5 ns on bit 1, a clk_evt edge can take a value that the source never held, and timing still passes.
+     - serious
+     - every pointer and flush-phase crossing is bounded at half the shorter period, 4.0 ns, so the skew between its bits stays below a source period with launch clock skew added; the FIFO words keep the read period (Specification, Clocks)
+     - ``make crossing-check``, whose synchronizer model draws each bit's wire delay up to the bound in the constraints and flags any capture the source did not hold. Its run review (8.6 ns on bit 0, 0.5 ns on bit 1) fails on the old bounds with 116 captures out of step and passes on the new ones (runs, Crossing check); the signoff command's timing of the bounds
