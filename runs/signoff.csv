@@ -8,7 +8,7 @@ ceb,die_area_um2,3.77756e+06
 ceb,excepted_endpoints,5086
 ceb,exceptions,16
 ceb,hold_slack_ns,0.050221
-ceb,max_delays_ns,56.7
+ceb,max_delays_ns,80.7
 ceb,period_ns,8.7
 ceb,power_mw,56.4739
 ceb,setup_slack_ns,0.018519
