@@ -29,3 +29,5 @@ route_5,eco round 1 (eco.tcl of 39d064b; signoff --only),-0.161,-0.19,0.043,,,,e
 route_5,eco2 round 2 (eco.tcl of e349f1c; make signoff in a clean clone),-0.069,-0.07,0.051,0,0,,1 endpoint; 1 capacitance pin at 300.1 fF; record failed against the older figures
 route_5,eco3 round 2 (eco.tcl of 241a403 on the 39d064b round 1; signoff --only),0.037,0,0.048,,,,electrical pass
 route_5,eco2 (make signoff of 241a403 and a3d92b7 in a clean clone),0.019,0,0.050,0,0,1.1597e+06,SIGNOFF PASS: 30 passed; 56.474 mW; drop 0.104% VDD and 0.152% VSS
+route_5,eco2 (signoff of 07847ee's inputs on the route_5 eco2 files; --record),0.019,0,0.050,,,,SIGNOFF PASS: 29 passed; record renewed (max_delays_ns 80.7 with the new crossing bounds)
+release_1,eco2 (make signoff of 95a4fa8 in a clean clone; then signoff run --release),0.019,0,0.050,0,0,1.1597e+06,SIGNOFF PASS: 30 passed with and without --release; same routed database as route_5; 56.474 mW; drop 0.10% VDD and 0.15% VSS

@@ -1,0 +1,83 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 hands ALCESTER-CEB over to chip integration as a hard macro on IHP SG13G2. It is built from commit 95a4fa8, and the commit that tags the release adds only run records and documents to it. The release run (run release_1) was ``make signoff`` in a clean checkout of that commit, with an empty HOME and an empty build folder, followed by ``signoff run signoff/ceb.toml --release`` on its results. signoff/pending and tb/pending were empty.
+
+Delivered
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Content
+   * - RTL
+     - the block ``ceb`` at full size, with IHP and sky130 wrappers for the SRAM and the clock gate
+   * - Testbench
+     - the top-level bench and its reference model, the crossing, four-state, scan shift and reset benches
+   * - Constraints
+     - the modes func and shift, built from one file each for clocks, ports and crossings
+   * - Flow
+     - the ORFS configuration and hooks from synthesis to GDS, and the two scripted ECO rounds
+   * - Hand-off views
+     - written by ``make handoff`` from the final layout of the release run (Integration notes, Views): routed database, GDS, LEF, Liberty and SPEF at slow, typical and fast, netlists with and without supplies, SDC of both modes, the pin table, the sky130 reference netlist with its synthesis excerpts and the word-stream comparison, and a manifest with sizes, origins and the commit
+   * - Documents
+     - specification, interface, integration notes, design review and these notes
+
+Sign-off
+--------
+
+The release run routed the frozen RTL to GDS, repaired timing in two scripted post-route ECO rounds on the signoff command's parasitics, and ran the signoff command and every own check (runs, Run release_1). Its figures equal those of the earlier run route_5 on the same routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result in run release_1
+   * - signoff command, modes func and shift, slow, typical and fast
+     - SIGNOFF PASS, 30 passed, the record within 2% of runs/signoff.csv
+   * - signoff command with --release
+     - SIGNOFF PASS, 30 passed
+   * - setup at slow, hold at fast
+     - +0.019 ns, +0.050 ns
+   * - slew, capacitance, fanout
+     - 0 pins over, worst slew 0.588 ns against 0.595 ns, worst capacitance 284.7 fF against 300 fF
+   * - DRC and LVS
+     - clean, no waiver
+   * - static IR drop
+     - 0.10% on VDD and 0.15% on VSS against 3%
+   * - power on the workload's activity, typical
+     - 56.47 mW
+   * - outline
+     - die 1,588.80 um by 2,377.62 um (3.7776 mm2) against the goal of 3.778 mm2
+   * - layout targets, pin table, TopMetal2, stricter antenna deck
+     - pass, 0 antenna items
+   * - scan shift through the 8 chains, four-state reset, crossing check, four-state RTL check
+     - pass
+   * - sky130 reference
+     - synthesized, 12 of 12 bench runs, 20,802 of 20,802 workload words equal to the final IHP netlist
+   * - hand-off views
+     - every view present and not empty, LEF and Liberty read back into OpenROAD
+
+Known weaknesses
+----------------
+
+* Setup at the slow corner passes by 0.019 ns. The worst path, from a candidate queue head to the busy register of channel 6's ingress, runs through a nand4_1 and an o21ai_1 that drive 66 fF and 86 fF of wire for about 1.1 ns each, and the library has no stronger size of either. Hold passes by 0.050 ns at the fast corner.
+* The flush handshake relies on the slower clock's period being at most 1.33 times the faster one's. At 1.59 with late synchronizer phase bits, the crossing check accepts a stale command word after rst_link_n. The specified clocks give 1.09.
+* A flush phase whose domain is reset just after a clocked step can change twice within about 1 ns, so that the other side takes "cleared" for one sample. The crossing check leaves such changes out of its out-of-step check, and its word checks pass with them. The case is not shown to be harmless.
+* Three mutants survive the signoff command's bench (27 of 30 caught). The timebase bit 23 is caught by test=timebase in ``make bench`` after 2^23 idle cycles (97 s), which does not fit the signoff command's 40 s bench budget. An event-queue index bit that no input reaches at depth 2 and a repeated FIFO clear that changes no register stay uncaught.
+* test=restart does not catch a pending start that waits for the back end alone and not for the matcher.
+* The flow's own timing reports read about 0.5 ns more hopeful than the signoff command at the slow corner, so the ECO repairs on the signoff command's parasitics, to a 0.3 ns margin, because its estimates of new nets were 0.18 ns more hopeful than extraction in one round.
+* Tie cells stand at one for each register without a reset plus the SRAMs' constant pins, far above the early estimate of about 2,000.
+
+Not checked
+-----------
+
+* DRC reads the SRAM macros as abstracts, so the inside of each SRAM is not checked. The kit's layout of the macro is taken as it is.
+* Density rules are left to the chip, which adds fill over the whole die. The block's own fill is the filler cells of its rows.
+* The sky130 reference is a synthesized netlist that is never placed. Its SRAM has only a typical view, which also stands in at the slow corner, so every reference timing figure through an SRAM pin is an estimate, and the reference's timing is not a target.
+* The timing views are abstract models without on-chip variation derates, and their SPEF files come from the kit's one set of extraction rules.
+* The clock-ratio limit of the flush handshake is checked only by simulation at the periods that ``make crossing-check`` runs.
