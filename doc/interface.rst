@@ -332,7 +332,7 @@ After rst_evt_n the block is stopped and idle. It starts in the first cycle in w
 Resets and flushes
 ------------------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer on its own clock. Either reset starts a flush of both FIFOs. The flush is a request and acknowledge between the domains through synchronizers. The FIFO pointers are not cleared by the resets. Each domain freezes its pointers while it waits and clears them synchronously only after the other domain has acknowledged that its own side of both FIFOs is blocked, so a domain never sees the other's pointers move while it is active.
+Each reset is asserted asynchronously and released through a two-stage synchronizer on its own clock. Either reset starts a flush of both FIFOs. The FIFO pointers are not cleared by the resets. Each domain freezes its pointers while it waits and clears them synchronously only after the other domain has acknowledged that its own side of both FIFOs is blocked, so a domain never sees the other's pointers move while it is active.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +350,13 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
      - as for rst_evt_n
      - as for rst_link_n
 
-The minimum length of either reset is 2 cycles of its own clock. The other clock must run, and the slower clock's period must be at most 1.33 times the faster one's (the specified clocks give 1.09), because each side ignores the other's flush phase for a fixed number of its own cycles after its reset. The flush ends at most 12 cycles of the slower clock after the later release. When rst_evt_n is asserted alone while a word is presented on the link, the flush waits until that word is transferred. No further word is presented once the flush has started, so the flush waits for one word at most. While link_evt_ready stays low the flush lasts as long as the stall, without a limit of its own, and it ends at most 12 cycles of the slower clock after the later of the release and the clk_link edge at which the held word is transferred. While the flush waits for the word, fe_busy is high and cmd_ready is low. No port accepts a transfer while the logic behind it is in reset or flushing: fe_busy is high and cmd_ready is low.
+Each domain publishes four levels to the other, each through a two-stage synchronizer: a flush phase of two bits, a reset request and a reset acknowledge. The phase steps through idle (00), blocked (10), cleared (11) and released (01), one bit per step. Blocked means that the domain's ports and its side of both FIFOs are closed, cleared that its FIFO pointers have been cleared since it blocked. The phases follow a four-phase handshake. A domain that sees the other blocked blocks as well (the clk_link side once no word is presented on the link). It clears its pointers when it is blocked and sees the other blocked, and it releases when it is cleared and sees the other cleared. A released domain returns to idle once the other has left cleared, and starts the next flush at once if the other is blocked again.
+
+A reset sets its domain's phase to blocked and raises its reset request, which stays high after the release until the domain sees the other's acknowledge. A domain that sees the other's reset request closes its ports, steps its phase back to blocked one bit per cycle (the clk_link side takes its last step once no word is presented), and raises its acknowledge one cycle after it reaches blocked. It lowers the acknowledge when the request falls. A domain reads the other's phase only while its own request, the other's request and the other's acknowledge are all low. Every phase that either side acts on after a reset was therefore published after both sides stood at blocked, whatever the clock ratio and wherever the reset falls in the other side's handshake. An acknowledge that was raised for an earlier reset can end a request early only while the requesting side has not yet read a phase since that earlier reset, and the phase that it then reads is still blocked.
+
+A reset changes up to three published levels at once (from released, the phase moves from 01 to 10, the request rises and the acknowledge falls), so the other side can capture a mix of old and new values for one cycle. Each step of the receiving side depends on one phase bit, or in the released phase on both bits being 1, and a domain in reset is blocked with frozen pointers. A mixed value therefore leads to the step that the old or the new value would give, or to one more cycle of waiting.
+
+The minimum length of rst_evt_n is 2 cycles of clk_evt and that of rst_link_n 2 cycles of clk_link. Neither depends on the other clock, which may be stopped during the reset but must run for the flush to end. The handshake holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1. The flush ends at most 20 cycles of the slower clock after the later release (Specification, Resets). When rst_evt_n is asserted alone while a word is presented on the link, the flush waits until that word is transferred. No further word is presented once the flush has started, so the flush waits for one word at most. While link_evt_ready stays low the flush lasts as long as the stall, without a limit of its own, and it ends at most 20 cycles of the slower clock after the later of the release and the clk_link edge at which the held word is transferred. While the flush waits for the word, fe_busy is high and cmd_ready is low. No port accepts a transfer while the logic behind it is in reset or flushing: fe_busy is high and cmd_ready is low.
 
 After every flush the first word that the block writes into the link FIFO is a restart word. Its restart number counts flushes, and rst_evt_n sets it to 0, so the restart word after any rst_evt_n carries 1. Words in the link FIFO and an event partly written are lost. The next word after the restart word is a header 0, a read-back word or another restart word, never part of an abandoned event. Command words in the command FIFO and a packet partly decoded are lost, and the decoder then discards every packet until a RESUME whose data word equals the latest restart number. The host sends it once it has read that restart word, and then sends again the commands that were not confirmed. A command that the host sent before it saw the restart word is therefore never executed out of order.
 

@@ -215,9 +215,9 @@ Clocks
      - east edge, centre
      - link FIFO read side, command FIFO write side, link ports
 
-The two clocks are asynchronous. Only these signals cross between them: the pointers of the link FIFO and the command FIFO (Gray coded, through two-stage ceb_sync), the FIFO storage read by the other side (qualified by the synchronized pointer), and the flush request and acknowledge. Each of these crossings has a maximum delay counted without clock latency and no hold check.
+The two clocks are asynchronous. Only these signals cross between them: the pointers of the link FIFO and the command FIFO (Gray coded, through two-stage ceb_sync), the FIFO storage read by the other side (qualified by the synchronized pointer), and each domain's flush phase, reset request and reset acknowledge (Interface, Resets and flushes). Each of these crossings has a maximum delay counted without clock latency and no hold check.
 
-A Gray pointer, and likewise the flush phase of each domain (idle 00, blocked 10, cleared 11, released 01), changes one bit per step and can step once per source period. Its bits are synchronized one by one, so the destination can sample a value that the source never held once the skew between two bits reaches the source period. Every pointer and flush-phase crossing, in both directions, is therefore bounded at half the shorter period, 4.0 ns in functional mode and 20 ns in scan shift. The other half of the shorter period is left for the launch clock skew between the bits, which the bound does not see.
+A Gray pointer, and likewise the flush phase of each domain (idle 00, blocked 10, cleared 11, released 01), changes one bit per clocked step and can step once per source period. The reset request and acknowledge are single levels. Its bits are synchronized one by one, so the destination can sample a value that the source never held once the skew between two bits reaches the source period. Every pointer and flush-state crossing, in both directions, is therefore bounded at half the shorter period, 4.0 ns in functional mode and 20 ns in scan shift. The other half of the shorter period is left for the launch clock skew between the bits, which the bound does not see.
 
 The FIFO words are bounded from the write side's storage to the read clock. A word is written on a write clock edge, and the write pointer that shows it is published one write period later. The first synchronizer stage can take the new pointer at the first read clock edge after it is published, because a pointer path has only a maximum delay and may be as short as the register's own delay. The second stage takes it one read period later, and the word is captured on the next read edge, by the link FIFO's output register or by the command decoder once read_valid is high. A word is therefore captured no earlier than one write period and two read periods after it was written, and it is not written again before the read pointer that frees it has crossed back. The pointer's upper bound does not enter this margin, because only its shortest delay decides how early the word is read. The word paths keep a maximum delay of one read period (8.0 ns for link FIFO words, 8.70 ns for command FIFO words), which leaves one write period and one read period, 16.7 ns less the capture register's setup time, for the clock skew within each domain between the word registers, the published pointer, the first synchronizer stage and the capture register.
 
@@ -227,6 +227,10 @@ Resets
 ------
 
 rst_evt_n and rst_link_n are asserted asynchronously and released through ceb_reset_sync. A reset of either domain flushes both FIFOs through a request and acknowledge between the domains. The FIFO pointers have no asynchronous reset. Each domain freezes them while it waits and clears them on its own clock once the other domain has acknowledged that its side is blocked, so no register of one domain changes between the other clock's edges and the Gray pointers restart together. The outcome at the ports, the minimum lengths and the restart and resume protocol are given in the interface document (Interface, Resets and flushes). Configuration returns to its reset values only with rst_evt_n.
+
+The flush handshake is ceb_flush_control. Each domain publishes its flush phase, a reset request and a reset acknowledge, and reads the other's through one four-bit ceb_sync. A domain's reset raises its request, and the request stays high until the domain sees the other's acknowledge. The other domain raises that acknowledge only once its own phase stands at blocked, and neither domain reads the other's phase while a request or an acknowledge is high. The phase handshake therefore restarts from blocked on both sides after every reset, and no count of cycles enters it, so the clock ratio does not.
+
+The flush length follows from the synchronizer latency. A level that changes at a source edge is acted on at the latest B + 3T after it, where T is the destination period and B the crossing bound of half the shorter period: up to B of wire, up to one period to the first edge that takes the new value, one period through the second stage, and the edge that acts. With both resets released, the later one at time 0, its reset synchronizer releases the domain within 2 of its periods, and the request falls 3 periods later on the other's acknowledge. The other side sees the fall and lowers its acknowledge, and the reset side, which then reads the phases, sees that. The later-released side clears on the following edge, the first side sees the clear and clears in turn, and each side releases once it sees the other cleared. With the two sides' acknowledges and requests crossing in turn, this sums to at most 11 periods of one clock, 6 of the other and 4B, which is at most 19 periods of the slower clock with B at most half the slower period. The stated bound is 20 periods of the slower clock after the later of the release and the transfer of a word held on the link.
 
 Modes and scan
 --------------

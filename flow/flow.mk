@@ -9,7 +9,7 @@ FLOW_CORES ?= 8
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: flow-eco flow-congestion-picture flow-layout-check flow-synth flow-floorplan flow-place-global flow-place flow-cts flow-global-route flow-route flow-final flow-layout-picture flow-early flow-floorplan-check flow-picture flow-ci flow-clean
+.PHONY: flow-eco flow-congestion-picture flow-layout-check flow-synth flow-floorplan flow-place-global flow-place flow-cts flow-global-route flow-route flow-final flow-layout-picture runs-pictures flow-early flow-floorplan-check flow-picture flow-ci flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -52,18 +52,31 @@ flow-floorplan-check:
 flow-layout-check:
 	CEB_SCAN_CHECK=0 openroad -python -exit scripts/check_floorplan.py $(FLOW_FINAL) $(FLOW_RESULTS)/1_synth.odb flow/config.mk
 
+# pictures are drawn under build/flow/pictures; runs-pictures copies those that exist into runs/
+FLOW_PICTURES := $(FLOW_WORK)/pictures
+
 flow-picture:
-	CEB_ODB=$(FLOW_PLACED) CEB_IMAGE=$(CURDIR)/runs/placement.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	mkdir -p $(FLOW_PICTURES)
+	CEB_ODB=$(FLOW_PLACED) CEB_IMAGE=$(FLOW_PICTURES)/placement.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # the routed picture is cut to 32 colors, which keeps it near a tenth of its size
 flow-layout-picture:
-	CEB_ODB=$(FLOW_FINAL) CEB_IMAGE=$(FLOW_WORK)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl
-	convert $(FLOW_WORK)/layout.png -colors 32 PNG8:$(CURDIR)/runs/layout.png
+	mkdir -p $(FLOW_PICTURES)
+	CEB_ODB=$(FLOW_FINAL) CEB_IMAGE=$(FLOW_PICTURES)/layout_full.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl
+	convert $(FLOW_PICTURES)/layout_full.png -colors 32 PNG8:$(FLOW_PICTURES)/layout.png
 
 # the routing congestion map of a variant's final report, cut to 32 colors
 FLOW_PICTURE_VARIANT ?= eco2
 flow-congestion-picture:
-	convert $(FLOW_WORK)/reports/ihp-sg13g2/ceb/$(FLOW_PICTURE_VARIANT)/final_congestion.webp.png -resize 480x -colors 32 PNG8:$(CURDIR)/runs/congestion.png
+	mkdir -p $(FLOW_PICTURES)
+	convert $(FLOW_WORK)/reports/ihp-sg13g2/ceb/$(FLOW_PICTURE_VARIANT)/final_congestion.webp.png -resize 480x -colors 32 PNG8:$(FLOW_PICTURES)/congestion.png
+
+runs-pictures:
+	@found=0; \
+	for picture in placement layout congestion; do \
+	  if [ -f $(FLOW_PICTURES)/$$picture.png ]; then cp $(FLOW_PICTURES)/$$picture.png runs/$$picture.png; echo "runs/$$picture.png"; found=1; fi; \
+	done; \
+	[ $$found -eq 1 ] || { echo "no picture in $(FLOW_PICTURES)"; exit 1; }
 
 flow-ci:
 	scripts/ci_flow.sh

@@ -11,77 +11,86 @@ module ceb_flush_control (
 );
 
   // each domain publishes a two-bit phase {blocked, cleared} that steps
-  // through idle 00, blocked 10, cleared 11, released 01, so only one bit
-  // changes per step. its own reset forces blocked 10 at once.
+  // through idle 00, blocked 10, cleared 11, released 01, one bit per step.
+  // a reset of either domain is announced by a reset request that stays
+  // high until the other domain acknowledges it from its blocked phase.
+  // neither side reads the other's phase while a request or an
+  // acknowledge is high, so every phase read afterwards was published
+  // after both sides stood at blocked.
 
   logic evt_blocked;
   logic evt_cleared;
+  logic evt_reset_request;
+  logic evt_reset_acknowledge;
   logic link_blocked;
   logic link_cleared;
+  logic link_reset_request;
+  logic link_reset_acknowledge;
 
-  logic [1:0] link_phase_seen;
-  logic [1:0] evt_phase_seen;
+  logic [3:0] link_state_seen;
+  logic [3:0] evt_state_seen;
   logic link_blocked_seen;
   logic link_cleared_seen;
+  logic link_request_seen;
+  logic link_acknowledge_seen;
   logic evt_blocked_seen;
   logic evt_cleared_seen;
+  logic evt_request_seen;
+  logic evt_acknowledge_seen;
 
-  logic [2:0] evt_settle;
-  logic [2:0] link_settle;
-  logic evt_settled;
-  logic link_settled;
+  logic evt_listening;
+  logic link_listening;
 
-  // phase crossings
+  // state crossings
   ceb_sync #(
-    .WIDTH (2)
+    .WIDTH (4)
   ) u_link_phase_sync (
     .clk      (clk_evt),
     .reset_n  (evt_reset_n),
-    .data_in  ({link_blocked, link_cleared}),
-    .data_out (link_phase_seen)
+    .data_in  ({link_blocked, link_cleared, link_reset_request, link_reset_acknowledge}),
+    .data_out (link_state_seen)
   );
 
   ceb_sync #(
-    .WIDTH (2)
+    .WIDTH (4)
   ) u_evt_phase_sync (
     .clk      (clk_link),
     .reset_n  (link_reset_n),
-    .data_in  ({evt_blocked, evt_cleared}),
-    .data_out (evt_phase_seen)
+    .data_in  ({evt_blocked, evt_cleared, evt_reset_request, evt_reset_acknowledge}),
+    .data_out (evt_state_seen)
   );
 
-  assign link_blocked_seen = link_phase_seen[1];
-  assign link_cleared_seen = link_phase_seen[0];
-  assign evt_blocked_seen = evt_phase_seen[1];
-  assign evt_cleared_seen = evt_phase_seen[0];
+  assign link_blocked_seen = link_state_seen[3];
+  assign link_cleared_seen = link_state_seen[2];
+  assign link_request_seen = link_state_seen[1];
+  assign link_acknowledge_seen = link_state_seen[0];
+  assign evt_blocked_seen = evt_state_seen[3];
+  assign evt_cleared_seen = evt_state_seen[2];
+  assign evt_request_seen = evt_state_seen[1];
+  assign evt_acknowledge_seen = evt_state_seen[0];
 
-  // after its own reset a domain ignores the other phase until its
-  // synchronizer holds a sample taken one cycle after the release. by then
-  // the other domain has acted on everything it saw before this reset
-  // (3 of its cycles), so a phase it published from an older sample is
-  // never taken as an acknowledge.
-  always_ff @(posedge clk_evt or negedge evt_reset_n) begin
-    if (!evt_reset_n) begin
-      evt_settle <= '0;
-    end else begin
-      evt_settle <= {evt_settle[1:0], 1'b1};
-    end
-  end
-
-  always_ff @(posedge clk_link or negedge link_reset_n) begin
-    if (!link_reset_n) begin
-      link_settle <= '0;
-    end else begin
-      link_settle <= {link_settle[1:0], 1'b1};
-    end
-  end
-
-  assign evt_settled = evt_settle[2];
-  assign link_settled = link_settle[2];
+  // phase handshake only once both reset handshakes are complete
+  assign evt_listening = !evt_reset_request && !link_acknowledge_seen && !link_request_seen;
+  assign link_listening = !link_reset_request && !evt_acknowledge_seen && !evt_request_seen;
 
   // pointer clears, on the edge that publishes cleared
-  assign evt_fifo_clear = evt_settled & evt_blocked & !evt_cleared & link_blocked_seen;
-  assign link_fifo_clear = link_settled & link_blocked & !link_cleared & evt_blocked_seen;
+  assign evt_fifo_clear = evt_listening & evt_blocked & !evt_cleared & link_blocked_seen;
+  assign link_fifo_clear = link_listening & link_blocked & !link_cleared & evt_blocked_seen;
+
+  // clk_evt reset handshake
+  // the acknowledge rises one cycle after the phase reaches blocked, so the
+  // link side sees blocked no later than the acknowledge.
+  always_ff @(posedge clk_evt or negedge evt_reset_n) begin
+    if (!evt_reset_n) begin
+      evt_reset_request <= 1'b1;
+      evt_reset_acknowledge <= 1'b0;
+    end else begin
+      if (link_acknowledge_seen) begin
+        evt_reset_request <= 1'b0;
+      end
+      evt_reset_acknowledge <= link_request_seen & evt_blocked & !evt_cleared;
+    end
+  end
 
   // clk_evt phase
   always_ff @(posedge clk_evt or negedge evt_reset_n) begin
@@ -89,7 +98,15 @@ module ceb_flush_control (
       evt_blocked <= 1'b1;
       evt_cleared <= 1'b0;
       evt_flush_active <= 1'b1;
-    end else if (evt_settled) begin
+    end else if (link_request_seen) begin
+      // the link side was reset: back to blocked, one bit per step
+      evt_flush_active <= 1'b1;
+      if (evt_cleared) begin
+        evt_cleared <= 1'b0;
+      end else begin
+        evt_blocked <= 1'b1;
+      end
+    end else if (evt_listening) begin
       case ({evt_blocked, evt_cleared})
         2'b00: begin
           if (evt_flush_active || link_blocked_seen) begin
@@ -119,6 +136,19 @@ module ceb_flush_control (
     end
   end
 
+  // clk_link reset handshake
+  always_ff @(posedge clk_link or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      link_reset_request <= 1'b1;
+      link_reset_acknowledge <= 1'b0;
+    end else begin
+      if (evt_acknowledge_seen) begin
+        link_reset_request <= 1'b0;
+      end
+      link_reset_acknowledge <= evt_request_seen & link_blocked & !link_cleared;
+    end
+  end
+
   // clk_link phase
   // the link side blocks its ports first and publishes blocked only once no
   // word is presented, so a word on the link is held until it is taken.
@@ -127,7 +157,15 @@ module ceb_flush_control (
       link_blocked <= 1'b1;
       link_cleared <= 1'b0;
       link_flush_active <= 1'b1;
-    end else if (link_settled) begin
+    end else if (evt_request_seen) begin
+      // the clk_evt side was reset: back to blocked, one bit per step
+      link_flush_active <= 1'b1;
+      if (link_cleared) begin
+        link_cleared <= 1'b0;
+      end else if (link_output_idle) begin
+        link_blocked <= 1'b1;
+      end
+    end else if (link_listening) begin
       case ({link_blocked, link_cleared})
         2'b00: begin
           if (evt_blocked_seen) begin

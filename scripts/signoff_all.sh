@@ -54,8 +54,13 @@ if [ ! -f "$results/6_final.odb" ] || [ ! -f "$results/6_final.gds" ]; then
   exit 1
 fi
 step layout_picture make --no-print-directory flow-layout-picture FLOW_FINAL="$results/6_final.odb"
-step signoff signoff run signoff/ceb.toml --out build/signoff/ceb -j "$threads"
-grep -h "^SIGNOFF" "$out/signoff.log" | tee -a "$out/summary.txt"
+
+# the signoff command runs on most of the threads while the own checks, which need one or two
+# each, run beside it; its summary line is written once both are done
+signoff_threads=$(( threads > 4 ? threads - 2 : threads ))
+signoff run signoff/ceb.toml --out build/signoff/ceb -j "$signoff_threads" > "$out/signoff.log" 2>&1 &
+signoff_pid=$!
+signoff_start=$SECONDS
 
 # targets that the command doesn't measure
 step layout_targets make --no-print-directory flow-layout-check FLOW_FINAL="$results/6_final.odb"
@@ -68,13 +73,23 @@ step scan_shift make --no-print-directory scan-shift GATE_NETLIST="$results/6_fi
 step reset_xcheck make --no-print-directory reset-xcheck GATE_NETLIST="$results/6_final.v"
 
 # crossings and resets on the RTL
-step crossing_check make --no-print-directory crossing-check
+step crossing_check make --no-print-directory crossing-check CHECK_THREADS=4
+step crossing_proof make --no-print-directory crossing-proof
 step xcheck make --no-print-directory xcheck
 
 # sky130 reference against the final IHP netlist
 step reference_synth make --no-print-directory reference-synth
 step reference_bench make --no-print-directory reference-bench IHP_NETLIST="$results/6_final.v"
 step reference_compare make --no-print-directory reference-compare IHP_NETLIST="$results/6_final.v"
+
+if wait "$signoff_pid"; then
+  status=pass
+else
+  status=FAIL
+  failed=1
+fi
+printf '%-20s %6d s  %s\n' signoff $((SECONDS - signoff_start)) "$status" | tee -a "$out/summary.txt"
+grep -h "^SIGNOFF" "$out/signoff.log" | tee -a "$out/summary.txt"
 
 # hand-off views
 step handoff make --no-print-directory handoff HANDOFF_ODB="$results/6_final.odb" HANDOFF_GDS="$results/6_final.gds" HANDOFF_NETLIST="$results/6_final.v"
