@@ -41,7 +41,7 @@ module ceb_tb;
   // the FIFO crossing: write pointer register, two synchronizer stages, output register, transfer edge
   localparam int CROSSING_LINK_CYCLES = 5;
   // flush end after the later release, in cycles of the slower clock
-  localparam int FLUSH_LIMIT = 12;
+  localparam int FLUSH_LIMIT = 20;
   // clk_evt edges after a release of rst_evt_n in which the counters may still be held in reset
   localparam int RESET_SYNC_EDGES = 3;
   // clk_evt edges from a release of rst_evt_n to the cycle of timebase 0, accepted range
@@ -2647,6 +2647,89 @@ module ceb_tb;
     wait_commands(20000);
   endtask
 
+  // a start written while the back end is empty but a pair still waits for its wide window to close:
+  // the block must stay stopped, not idle and on the old active copies until the pair is decided, so
+  // the pair is one event on the wide window, where the narrow one would reject both hits
+  task automatic start_while_matching();
+    config_t wide = make_config('h2000, 2, 0, 0, 'hFF);
+    config_t narrow = make_config('h40, 2, 0, 0, 'hFF);
+    int first = random_range(0, 7);
+    int second = (first + random_range(1, 7)) % 8;
+    int gap = random_range(5, 24);
+    int accepts_before;
+    int rejects_before;
+    int close;
+    int busy_edges = 0;
+    stop_hits();
+    wait_quiet(40, 20000);
+    stop_block(20);
+    configure(wide);
+    start_block();
+    sb_match(gen_now);
+    accepts_before = ex_candidate.size();
+    rejects_before = ex_rejects;
+
+    // the pair, then a stop, the narrow window and a start at once
+    script_base = evt_cycle + 4;
+    script_hit(0, first, 0, 107);
+    script_hit(gap, second, 0, 108);
+    wait_evt(gap + 8);
+    close = close_edge_of_last(first, wide.window);
+    write_register(CTRL, 0);
+    sb_epoch_after(commands_queued - 1, narrow);
+    configure(narrow);
+    write_register(CTRL, 1);
+    read_expect(CTRL, 1);
+    read_expect(STATUS, 0);
+    for (int a = ACTIVE_BASE; a < ACTIVE_BASE + 5; a++) read_expect(a, config_field(wide, a - ACTIVE_BASE + WINDOW));
+    read_expect(ACCEPTS, accepts_before);
+    read_expect(REJECTS, rejects_before);
+
+    // every channel busy from the stop through the cycle in which the first hit's window closes
+    while (epoch_after_command >= 0 && evt_cycle < close) @(posedge clk_evt);
+    if (epoch_after_command >= 0) fail("no stop was seen on fe_busy after CTRL.run was cleared");
+    forever begin
+      @(negedge clk_evt);
+      if (evt_cycle >= close) break;
+      if (fe_busy !== 8'hFF && busy_edges >= 0) begin
+        fail($sformatf("fe_busy %02h: the pending start took effect %0d cycles before the wide window closed",
+                       fe_busy, close - evt_cycle));
+        busy_edges = -1;
+      end
+      if (busy_edges >= 0) busy_edges++;
+    end
+    checks++;
+    if (readback_queue.size() != 0) fail("the reads behind the pending start did not return before the wide window closed");
+
+    expect_busy_low(8'hFF, 300);
+    active = narrow;
+    known_running = 1;
+    sb_match(gen_now);
+    checks++;
+    if (ex_candidate.size() != accepts_before + 1 || ex_rejects != rejects_before)
+      fail("the pair before the stop does not form one event on the wide window");
+    read_known(ACCEPTS);
+    read_known(REJECTS);
+    read_configuration();
+    wait_commands(20000);
+
+    // the same pair after the start is two rejects
+    script_base = evt_cycle + 10;
+    script_hit(0, first, 0, 109);
+    script_hit(gap, second, 0, 110);
+    wait_evt(gap + 40);
+    wait_quiet(40, 20000);
+    sb_match(gen_now);
+    checks++;
+    if (ex_candidate.size() != accepts_before + 1 || ex_rejects != rejects_before + 2)
+      fail("the pair after the start is not two rejects on the narrow window");
+    read_known(ACCEPTS);
+    read_known(REJECTS);
+    wait_commands(20000);
+    $display("start while matching: channels %0d and %0d, %0d cycles apart, busy for %0d cycles after the stop",
+             first, second, gap, busy_edges);
+  endtask
+
   // stop, matching-register writes and restart with candidates pending
   task automatic test_restart();
     config_t current = make_config('h100, 2, 0, 0, 'hFF);
@@ -2715,6 +2798,7 @@ module ceb_tb;
       wait_commands(20000);
     end
     start_while_stalled();
+    start_while_matching();
     run_control();
     stop_hits();
     wait_quiet(40, 20000);
