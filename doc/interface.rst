@@ -350,13 +350,36 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
      - as for rst_evt_n
      - as for rst_link_n
 
-Each domain publishes four levels to the other, each through a two-stage synchronizer: a flush phase of two bits, a reset request and a reset acknowledge. The phase steps through idle (00), blocked (10), cleared (11) and released (01), one bit per step. Blocked means that the domain's ports and its side of both FIFOs are closed, cleared that its FIFO pointers have been cleared since it blocked. The phases follow a four-phase handshake. A domain that sees the other blocked blocks as well (the clk_link side once no word is presented on the link). It clears its pointers when it is blocked and sees the other blocked, and it releases when it is cleared and sees the other cleared. A released domain returns to idle once the other has left cleared, and starts the next flush at once if the other is blocked again.
+Each domain publishes four levels to the other, each through a two-stage synchronizer that its own reset clears: a flush phase of two bits, a reset request and an active-low reset acknowledge. A synchronizer in reset therefore reads the other side's acknowledge as asserted. The phase steps through idle (00), blocked (10), cleared (11) and released (01), one bit per clocked step. Blocked means that the domain's ports and its side of both FIFOs are closed, cleared that its FIFO pointers have been cleared since it blocked.
 
-A reset sets its domain's phase to blocked and raises its reset request, which stays high after the release until the domain sees the other's acknowledge. A domain that sees the other's reset request closes its ports, steps its phase back to blocked one bit per cycle (the clk_link side takes its last step once no word is presented), and raises its acknowledge one cycle after it reaches blocked. It lowers the acknowledge when the request falls. A domain reads the other's phase only while its own request, the other's request and the other's acknowledge are all low. Every phase that either side acts on after a reset was therefore published after both sides stood at blocked, whatever the clock ratio and wherever the reset falls in the other side's handshake. An acknowledge that was raised for an earlier reset can end a request early only while the requesting side has not yet read a phase since that earlier reset, and the phase that it then reads is still blocked.
+A reset sets its domain's phase to blocked, lowers its request and deasserts its acknowledge. After the release the domain runs a four-phase reset handshake. It raises its request once it sees the other's acknowledge deasserted, lowers it once it sees the acknowledge asserted, and joins once it sees the acknowledge deasserted again. A domain that sees the other's request closes its ports and steps its phase back to blocked, released going through idle and cleared going straight to blocked (the clk_link side takes its step from idle once no word is presented). It asserts its acknowledge one cycle after its phase stands at blocked and deasserts it once the request falls. A reset never raises a request, so a request that the other side still sees from before a reset can only be a level that the handshake after the reset waits out.
 
-A reset changes up to three published levels at once (from released, the phase moves from 01 to 10, the request rises and the acknowledge falls), so the other side can capture a mix of old and new values for one cycle. Each step of the receiving side depends on one phase bit, or in the released phase on both bits being 1, and a domain in reset is blocked with frozen pointers. A mixed value therefore leads to the step that the old or the new value would give, or to one more cycle of waiting.
+A domain takes steps on the other's phase only while it has joined, does not see the other's request and has its own acknowledge deasserted. It then takes these steps, each on the value that its synchronizer gives:
 
-The minimum length of rst_evt_n is 2 cycles of clk_evt and that of rst_link_n 2 cycles of clk_link. Neither depends on the other clock, which may be stopped during the reset but must run for the flush to end. The handshake holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1. The flush ends at most 20 cycles of the slower clock after the later release (Specification, Resets). When rst_evt_n is asserted alone while a word is presented on the link, the flush waits until that word is transferred. No further word is presented once the flush has started, so the flush waits for one word at most. While link_evt_ready stays low the flush lasts as long as the stall, without a limit of its own, and it ends at most 20 cycles of the slower clock after the later of the release and the clk_link edge at which the held word is transferred. While the flush waits for the word, fe_busy is high and cmd_ready is low. No port accepts a transfer while the logic behind it is in reset or flushing: fe_busy is high and cmd_ready is low.
+.. list-table::
+   :header-rows: 1
+
+   * - Own phase
+     - Condition
+     - Step
+   * - idle
+     - the other's blocked bit is 1, or the own flush is pending
+     - close the ports (the clk_link side once no word is presented), then go to blocked
+   * - blocked
+     - the other's blocked bit is 1
+     - clear the own FIFO pointers and go to cleared
+   * - cleared
+     - the other's cleared bit is 1
+     - go to released and open the ports
+   * - released
+     - the other's phase is not 11
+     - go to idle; the flush is pending if the other's blocked bit is 1, and the ports then stay closed
+
+Every phase that either side takes a step on after a reset was published after both sides stood at blocked, whatever the clock ratio and wherever the reset falls in the other side's handshake. Before a domain sees the other's request it goes on taking steps on the other's phase, which the other's reset set to blocked, so it closes its ports at the latest 4 ns and 4 of its own cycles after the other reset is asserted (one cycle of that for a mixed capture, below).
+
+A reset changes up to three published levels at once (from released, the phase moves from 01 to 10 and the acknowledge is deasserted), so the other side can capture a mix of old and new bits for one cycle. Each step above depends on one phase bit, or in the released phase on both bits being 1, and a domain in reset is blocked with frozen pointers. A mixed value therefore leads to the step that the old or the new value would give, or to one more cycle of waiting.
+
+The minimum length of rst_evt_n is 2 cycles of clk_evt and that of rst_link_n 2 cycles of clk_link. Neither depends on the other clock, which may be stopped during the reset but must run for the flush to end. The handshake holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1. The flush ends at most 26 cycles of the slower clock after the later release, counted from the rst_evt_n or rst_link_n pin (Specification, Resets). When rst_evt_n is asserted alone while a word is presented on the link, the flush waits until that word is transferred. No further word is presented once the flush has started, so the flush waits for one word at most. While link_evt_ready stays low the flush lasts as long as the stall, without a limit of its own, and it ends at most 26 cycles of the slower clock after the later of the release and the clk_link edge at which the held word is transferred. While the flush waits for the word, fe_busy is high and cmd_ready is low. No port accepts a transfer while the logic behind it is in reset or flushing: fe_busy is high and cmd_ready is low.
 
 After every flush the first word that the block writes into the link FIFO is a restart word. Its restart number counts flushes, and rst_evt_n sets it to 0, so the restart word after any rst_evt_n carries 1. Words in the link FIFO and an event partly written are lost. The next word after the restart word is a header 0, a read-back word or another restart word, never part of an abandoned event. Command words in the command FIFO and a packet partly decoded are lost, and the decoder then discards every packet until a RESUME whose data word equals the latest restart number. The host sends it once it has read that restart word, and then sends again the commands that were not confirmed. A command that the host sent before it saw the restart word is therefore never executed out of order.
 

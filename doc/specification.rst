@@ -228,9 +228,9 @@ Resets
 
 rst_evt_n and rst_link_n are asserted asynchronously and released through ceb_reset_sync. A reset of either domain flushes both FIFOs through a request and acknowledge between the domains. The FIFO pointers have no asynchronous reset. Each domain freezes them while it waits and clears them on its own clock once the other domain has acknowledged that its side is blocked, so no register of one domain changes between the other clock's edges and the Gray pointers restart together. The outcome at the ports, the minimum lengths and the restart and resume protocol are given in the interface document (Interface, Resets and flushes). Configuration returns to its reset values only with rst_evt_n.
 
-The flush handshake is ceb_flush_control. Each domain publishes its flush phase, a reset request and a reset acknowledge, and reads the other's through one four-bit ceb_sync. A domain's reset raises its request, and the request stays high until the domain sees the other's acknowledge. The other domain raises that acknowledge only once its own phase stands at blocked, and neither domain reads the other's phase while a request or an acknowledge is high. The phase handshake therefore restarts from blocked on both sides after every reset, and no count of cycles enters it, so the clock ratio does not.
+The flush handshake is ceb_flush_control. Each domain publishes its flush phase, a reset request and an active-low reset acknowledge, and reads the other's through one four-bit ceb_sync. After its reset a domain raises its request only once it sees the other's acknowledge deasserted, and joins the phase handshake once the acknowledge has been asserted and deasserted again. The other domain asserts that acknowledge only once its own phase stands at blocked, and neither domain takes a step on the other's phase while a request or an acknowledge is active. The phase handshake therefore starts again from blocked on both sides after every reset, and no count of cycles enters it, so neither does the clock ratio.
 
-The flush length follows from the synchronizer latency. A level that changes at a source edge is acted on at the latest B + 3T after it, where T is the destination period and B the crossing bound of half the shorter period: up to B of wire, up to one period to the first edge that takes the new value, one period through the second stage, and the edge that acts. With both resets released, the later one at time 0, its reset synchronizer releases the domain within 2 of its periods, and the request falls 3 periods later on the other's acknowledge. The other side sees the fall and lowers its acknowledge, and the reset side, which then reads the phases, sees that. The later-released side clears on the following edge, the first side sees the clear and clears in turn, and each side releases once it sees the other cleared. With the two sides' acknowledges and requests crossing in turn, this sums to at most 11 periods of one clock, 6 of the other and 4B, which is at most 19 periods of the slower clock with B at most half the slower period. The stated bound is 20 periods of the slower clock after the later of the release and the transfer of a word held on the link.
+The flush length follows from the synchronizer latency. A level that changes at a source edge is acted on at the latest B + 3T after it, where T is the destination period and B the crossing bound of half the shorter period: up to B of wire, up to one period to the first edge that takes the new value, one period through the second stage, and the edge that acts. After the later release at the pin, the reset side R is out of reset within 2 of its periods T_R and raises its request 3 periods later. The other side O acts on it, steps back to blocked in up to 2 periods from released and asserts its acknowledge 1 period later, B + 5T_O in all. R lowers its request (B + 3T_R), O deasserts its acknowledge (B + 3T_O) and clears 1 period later, R joins (B + 3T_R) and clears 1 period later, and O sees that and releases (B + 3T_O), while R releases on O's cleared phase no later. The sum is 5B + 12T_R + 11T_O, at most 25.5 periods of the slower clock with B at most half the slower period. With both resets the two handshakes run side by side and the same count applies to the later-released side. The stated bound is 26 periods of the slower clock after the later of the release and the transfer of a word held on the link.
 
 Modes and scan
 --------------

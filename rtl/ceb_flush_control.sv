@@ -11,43 +11,50 @@ module ceb_flush_control (
 );
 
   // each domain publishes a two-bit phase {blocked, cleared} that steps
-  // through idle 00, blocked 10, cleared 11, released 01, one bit per step.
-  // a reset of either domain is announced by a reset request that stays
-  // high until the other domain acknowledges it from its blocked phase.
-  // neither side reads the other's phase while a request or an
-  // acknowledge is high, so every phase read afterwards was published
-  // after both sides stood at blocked.
+  // through idle 00, blocked 10, cleared 11, released 01, one bit per step,
+  // and a reset request and an active-low reset acknowledge.
+  // after its reset a domain waits for the other's acknowledge to be
+  // deasserted, raises its request, drops it when the acknowledge is
+  // asserted and joins when the acknowledge is deasserted again. a reset
+  // only ever lowers the request, so no request pulse can end a newer
+  // handshake. the acknowledge is asserted only from blocked, and neither
+  // side reads the other's phase until both handshakes are over.
 
   logic evt_blocked;
   logic evt_cleared;
   logic evt_reset_request;
-  logic evt_reset_acknowledge;
+  logic evt_reset_acknowledge_n;
+  logic evt_request_raised;
+  logic evt_joined;
   logic link_blocked;
   logic link_cleared;
   logic link_reset_request;
-  logic link_reset_acknowledge;
+  logic link_reset_acknowledge_n;
+  logic link_request_raised;
+  logic link_joined;
 
   logic [3:0] link_state_seen;
   logic [3:0] evt_state_seen;
   logic link_blocked_seen;
   logic link_cleared_seen;
   logic link_request_seen;
-  logic link_acknowledge_seen;
+  logic link_acknowledge_n_seen;
   logic evt_blocked_seen;
   logic evt_cleared_seen;
   logic evt_request_seen;
-  logic evt_acknowledge_seen;
+  logic evt_acknowledge_n_seen;
 
   logic evt_listening;
   logic link_listening;
 
-  // state crossings
+  // state crossings; a synchronizer in reset reads the acknowledge as
+  // asserted, so a domain raises its request only on a real sample
   ceb_sync #(
     .WIDTH (4)
   ) u_link_phase_sync (
     .clk      (clk_evt),
     .reset_n  (evt_reset_n),
-    .data_in  ({link_blocked, link_cleared, link_reset_request, link_reset_acknowledge}),
+    .data_in  ({link_blocked, link_cleared, link_reset_request, link_reset_acknowledge_n}),
     .data_out (link_state_seen)
   );
 
@@ -56,39 +63,52 @@ module ceb_flush_control (
   ) u_evt_phase_sync (
     .clk      (clk_link),
     .reset_n  (link_reset_n),
-    .data_in  ({evt_blocked, evt_cleared, evt_reset_request, evt_reset_acknowledge}),
+    .data_in  ({evt_blocked, evt_cleared, evt_reset_request, evt_reset_acknowledge_n}),
     .data_out (evt_state_seen)
   );
 
   assign link_blocked_seen = link_state_seen[3];
   assign link_cleared_seen = link_state_seen[2];
   assign link_request_seen = link_state_seen[1];
-  assign link_acknowledge_seen = link_state_seen[0];
+  assign link_acknowledge_n_seen = link_state_seen[0];
   assign evt_blocked_seen = evt_state_seen[3];
   assign evt_cleared_seen = evt_state_seen[2];
   assign evt_request_seen = evt_state_seen[1];
-  assign evt_acknowledge_seen = evt_state_seen[0];
+  assign evt_acknowledge_n_seen = evt_state_seen[0];
 
-  // phase handshake only once both reset handshakes are complete
-  assign evt_listening = !evt_reset_request && !link_acknowledge_seen && !link_request_seen;
-  assign link_listening = !link_reset_request && !evt_acknowledge_seen && !evt_request_seen;
+  // phase handshake only once this side has joined and the other side's reset handshake is over
+  assign evt_listening = evt_joined && !link_request_seen && evt_reset_acknowledge_n;
+  assign link_listening = link_joined && !evt_request_seen && link_reset_acknowledge_n;
 
   // pointer clears, on the edge that publishes cleared
   assign evt_fifo_clear = evt_listening & evt_blocked & !evt_cleared & link_blocked_seen;
   assign link_fifo_clear = link_listening & link_blocked & !link_cleared & evt_blocked_seen;
 
   // clk_evt reset handshake
-  // the acknowledge rises one cycle after the phase reaches blocked, so the
-  // link side sees blocked no later than the acknowledge.
+  // the acknowledge is asserted one cycle after the phase reaches blocked,
+  // so the link side sees blocked no later than the acknowledge.
   always_ff @(posedge clk_evt or negedge evt_reset_n) begin
     if (!evt_reset_n) begin
-      evt_reset_request <= 1'b1;
-      evt_reset_acknowledge <= 1'b0;
+      evt_reset_request <= 1'b0;
+      evt_request_raised <= 1'b0;
+      evt_joined <= 1'b0;
+      evt_reset_acknowledge_n <= 1'b1;
     end else begin
-      if (link_acknowledge_seen) begin
-        evt_reset_request <= 1'b0;
+      if (!evt_joined) begin
+        if (!evt_request_raised) begin
+          if (link_acknowledge_n_seen) begin
+            evt_reset_request <= 1'b1;
+            evt_request_raised <= 1'b1;
+          end
+        end else if (evt_reset_request) begin
+          if (!link_acknowledge_n_seen) begin
+            evt_reset_request <= 1'b0;
+          end
+        end else if (link_acknowledge_n_seen) begin
+          evt_joined <= 1'b1;
+        end
       end
-      evt_reset_acknowledge <= link_request_seen & evt_blocked & !evt_cleared;
+      evt_reset_acknowledge_n <= !(link_request_seen && evt_blocked && !evt_cleared);
     end
   end
 
@@ -139,13 +159,26 @@ module ceb_flush_control (
   // clk_link reset handshake
   always_ff @(posedge clk_link or negedge link_reset_n) begin
     if (!link_reset_n) begin
-      link_reset_request <= 1'b1;
-      link_reset_acknowledge <= 1'b0;
+      link_reset_request <= 1'b0;
+      link_request_raised <= 1'b0;
+      link_joined <= 1'b0;
+      link_reset_acknowledge_n <= 1'b1;
     end else begin
-      if (evt_acknowledge_seen) begin
-        link_reset_request <= 1'b0;
+      if (!link_joined) begin
+        if (!link_request_raised) begin
+          if (evt_acknowledge_n_seen) begin
+            link_reset_request <= 1'b1;
+            link_request_raised <= 1'b1;
+          end
+        end else if (link_reset_request) begin
+          if (!evt_acknowledge_n_seen) begin
+            link_reset_request <= 1'b0;
+          end
+        end else if (evt_acknowledge_n_seen) begin
+          link_joined <= 1'b1;
+        end
       end
-      link_reset_acknowledge <= evt_request_seen & link_blocked & !link_cleared;
+      link_reset_acknowledge_n <= !(evt_request_seen && link_blocked && !link_cleared);
     end
   end
 
