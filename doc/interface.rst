@@ -350,11 +350,29 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
      - as for rst_evt_n
      - as for rst_link_n
 
-Each domain publishes four levels to the other, each through a two-stage synchronizer that its own reset clears: a flush phase of two bits, a reset request and an active-low reset acknowledge. A synchronizer in reset therefore reads the other side's acknowledge as asserted. The phase steps through idle (00), blocked (10), cleared (11) and released (01), one bit per clocked step. Blocked means that the domain's ports and its side of both FIFOs are closed, cleared that its FIFO pointers have been cleared since it blocked.
+Each domain publishes five levels to the other, each through a two-stage synchronizer that its own reset clears: a flush phase of two bits and the three levels of a reset handshake, a request, a confirm and an active-low acknowledge. A synchronizer in reset therefore reads the other side's acknowledge as asserted. The phase steps through idle (00), blocked (10), cleared (11) and released (01), one bit per clocked step. Blocked means that the domain's ports and its side of both FIFOs are closed, cleared that its FIFO pointers have been cleared since it blocked.
 
-A reset sets its domain's phase to blocked, lowers its request and deasserts its acknowledge. After the release the domain runs a four-phase reset handshake. It raises its request once it sees the other's acknowledge deasserted, lowers it once it sees the acknowledge asserted, and joins once it sees the acknowledge deasserted again. A domain that sees the other's request closes its ports and steps its phase back to blocked, released going through idle and cleared going straight to blocked (the clk_link side takes its step from idle once no word is presented). It asserts its acknowledge one cycle after its phase stands at blocked and deasserts it once the request falls. A reset never raises a request, so a request that the other side still sees from before a reset can only be a level that the handshake after the reset waits out.
+A reset sets its domain's phase to blocked, clears its request and confirm and deasserts its acknowledge. After the release the domain runs the reset handshake, in steps on the other's acknowledge as its synchronizer gives it:
 
-A domain takes steps on the other's phase only while it has joined, does not see the other's request and has its own acknowledge deasserted. It then takes these steps, each on the value that its synchronizer gives:
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Waits for the other's acknowledge to be
+     - Then
+   * - after the release
+     - deasserted
+     - raises the request
+   * - request raised
+     - asserted
+     - sets confirm, and lowers the request one cycle later
+   * - confirm set, request low
+     - deasserted
+     - joins the phase handshake; confirm stays set until the next reset
+
+A domain that sees the other's request starts answering it and answers until it sees the other's confirm without the request. While it answers it closes its ports and steps its phase back to blocked, released going through idle and cleared going straight to blocked (the clk_link side takes its step from idle once its ports are closed and no word is presented), and takes no other step. Its acknowledge is a register that is asserted when it sees the request while it answers and its phase is blocked, and deasserted when it does not see the request. A domain that is reset while it answers stops answering, and answers again if it sees the request after its release.
+
+A domain takes steps on the other's phase only while it has joined, does not answer, does not see the other's request and has its acknowledge deasserted. It then takes these steps, each on the value that its synchronizer gives:
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +382,7 @@ A domain takes steps on the other's phase only while it has joined, does not see
      - Step
    * - idle
      - the other's blocked bit is 1, or the own flush is pending
-     - close the ports (the clk_link side once no word is presented), then go to blocked
+     - close the ports and mark the flush pending; go to blocked in the same cycle (clk_evt) or once the ports are closed and no word is presented (clk_link)
    * - blocked
      - the other's blocked bit is 1
      - clear the own FIFO pointers and go to cleared
@@ -375,11 +393,13 @@ A domain takes steps on the other's phase only while it has joined, does not see
      - the other's phase is not 11
      - go to idle; the flush is pending if the other's blocked bit is 1, and the ports then stay closed
 
-Every phase that either side takes a step on after a reset was published after both sides stood at blocked, whatever the clock ratio and wherever the reset falls in the other side's handshake. Before a domain sees the other's request it goes on taking steps on the other's phase, which the other's reset set to blocked, so it closes its ports at the latest 4 ns and 4 of its own cycles after the other reset is asserted (one cycle of that for a mixed capture, below).
+A reset clears the request and confirm, so a request cut short by a second reset leaves the other side answering until it sees the confirm of a later handshake, and that confirm is set only after the last reset. An acknowledge that answered a request cut short by a reset can end the new request early, but the other side then goes on answering, blocked and with its phase at blocked, until it sees the new confirm. Every phase that either side takes a step on after a reset was therefore published after both sides stood at blocked, whatever the clock ratio and wherever the reset falls in the other side's handshake.
 
-A reset changes up to three published levels at once (from released, the phase moves from 01 to 10 and the acknowledge is deasserted), so the other side can capture a mix of old and new bits for one cycle. Each step above depends on one phase bit, or in the released phase on both bits being 1, and a domain in reset is blocked with frozen pointers. A mixed value therefore leads to the step that the old or the new value would give, or to one more cycle of waiting.
+Before a domain sees the other's request it goes on taking steps on the other's phase, which the other's reset set to blocked, so it closes its ports at the latest 4 ns and 4 of its own cycles after the other reset is asserted (one cycle of that for a mixed capture, below).
 
-The minimum length of rst_evt_n is 2 cycles of clk_evt and that of rst_link_n 2 cycles of clk_link. Neither depends on the other clock, which may be stopped during the reset but must run for the flush to end. The handshake holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1. The flush ends at most 26 cycles of the slower clock after the later release, counted from the rst_evt_n or rst_link_n pin (Specification, Resets). When rst_evt_n is asserted alone while a word is presented on the link, the flush waits until that word is transferred. No further word is presented once the flush has started, so the flush waits for one word at most. While link_evt_ready stays low the flush lasts as long as the stall, without a limit of its own, and it ends at most 26 cycles of the slower clock after the later of the release and the clk_link edge at which the held word is transferred. While the flush waits for the word, fe_busy is high and cmd_ready is low. No port accepts a transfer while the logic behind it is in reset or flushing: fe_busy is high and cmd_ready is low.
+A reset changes up to four published levels at once (from released, the phase moves from 01 to 10, and the request, confirm and acknowledge return to their reset values), so the other side can capture a mix of old and new bits for one cycle. Each step depends on one level, or in the released phase on both phase bits being 1, and a domain in reset is blocked with frozen pointers. A mixed value therefore leads to the step that the old or the new value would give, or to one more cycle of waiting. In clocked steps the two phase bits never change together, and the request, confirm and acknowledge are independent levels that may change in the same cycle.
+
+The minimum length of rst_evt_n is 2 cycles of clk_evt and that of rst_link_n 2 cycles of clk_link. Neither depends on the other clock, which may be stopped during the reset but must run for the flush to end. The handshake holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1. The flush ends at most 28 cycles of the slower clock after the later release, counted from the rst_evt_n or rst_link_n pin (Specification, Resets). When rst_evt_n is asserted alone while a word is presented on the link, the flush waits until that word is transferred. No further word is presented once the flush has started, so the flush waits for one word at most. While link_evt_ready stays low the flush lasts as long as the stall, without a limit of its own, and it ends at most 28 cycles of the slower clock after the later of the release and the clk_link edge at which the held word is transferred. While the flush waits for the word, fe_busy is high and cmd_ready is low. No port accepts a transfer while the logic behind it is in reset or flushing: fe_busy is high and cmd_ready is low.
 
 After every flush the first word that the block writes into the link FIFO is a restart word. Its restart number counts flushes, and rst_evt_n sets it to 0, so the restart word after any rst_evt_n carries 1. Words in the link FIFO and an event partly written are lost. The next word after the restart word is a header 0, a read-back word or another restart word, never part of an abandoned event. Command words in the command FIFO and a packet partly decoded are lost, and the decoder then discards every packet until a RESUME whose data word equals the latest restart number. The host sends it once it has read that restart word, and then sends again the commands that were not confirmed. A command that the host sent before it saw the restart word is therefore never executed out of order.
 

@@ -228,9 +228,9 @@ Resets
 
 rst_evt_n and rst_link_n are asserted asynchronously and released through ceb_reset_sync. A reset of either domain flushes both FIFOs through a request and acknowledge between the domains. The FIFO pointers have no asynchronous reset. Each domain freezes them while it waits and clears them on its own clock once the other domain has acknowledged that its side is blocked, so no register of one domain changes between the other clock's edges and the Gray pointers restart together. The outcome at the ports, the minimum lengths and the restart and resume protocol are given in the interface document (Interface, Resets and flushes). Configuration returns to its reset values only with rst_evt_n.
 
-The flush handshake is ceb_flush_control. Each domain publishes its flush phase, a reset request and an active-low reset acknowledge, and reads the other's through one four-bit ceb_sync. After its reset a domain raises its request only once it sees the other's acknowledge deasserted, and joins the phase handshake once the acknowledge has been asserted and deasserted again. The other domain asserts that acknowledge only once its own phase stands at blocked, and neither domain takes a step on the other's phase while a request or an acknowledge is active. The phase handshake therefore starts again from blocked on both sides after every reset, and no count of cycles enters it, so neither does the clock ratio.
+The flush handshake is ceb_flush_control. Each domain publishes its flush phase and the request, confirm and active-low acknowledge of a reset handshake, and reads the other's through one five-bit ceb_sync. After its reset a domain raises its request once it sees the other's acknowledge deasserted, sets confirm and lowers the request once the acknowledge is asserted, and joins the phase handshake once it is deasserted again. The other domain answers a request by stepping back to blocked and stays blocked, taking no other step, until it sees confirm without the request. A reset clears request and confirm, so no acknowledge of an earlier request can release the other side, and no count of cycles enters the handshake, so neither does the clock ratio (Interface, Resets and flushes).
 
-The flush length follows from the synchronizer latency. A level that changes at a source edge is acted on at the latest B + 3T after it, where T is the destination period and B the crossing bound of half the shorter period: up to B of wire, up to one period to the first edge that takes the new value, one period through the second stage, and the edge that acts. After the later release at the pin, the reset side R is out of reset within 2 of its periods T_R and raises its request 3 periods later. The other side O acts on it, steps back to blocked in up to 2 periods from released and asserts its acknowledge 1 period later, B + 5T_O in all. R lowers its request (B + 3T_R), O deasserts its acknowledge (B + 3T_O) and clears 1 period later, R joins (B + 3T_R) and clears 1 period later, and O sees that and releases (B + 3T_O), while R releases on O's cleared phase no later. The sum is 5B + 12T_R + 11T_O, at most 25.5 periods of the slower clock with B at most half the slower period. With both resets the two handshakes run side by side and the same count applies to the later-released side. The stated bound is 26 periods of the slower clock after the later of the release and the transfer of a word held on the link.
+The flush length follows from the synchronizer latency. A level that changes at a source edge is acted on at the latest B + 3T after it, where T is the destination period and B the crossing bound of half the shorter period: up to B of wire, up to one period to the first edge that takes the new value, one period through the second stage, and the edge that acts. After the later release at the pin, the reset side R is out of reset within 2 of its periods T_R and raises its request 3 periods later. The other side O acts on it, steps back to blocked in up to 2 periods from released and asserts its acknowledge 1 period later, B + 5T_O in all. R sets confirm (B + 3T_R) and lowers its request 1 period later, O stops answering and deasserts its acknowledge (B + 3T_O), R joins (B + 3T_R) and clears 1 period later, and O sees that and releases (B + 3T_O), while R releases on O's cleared phase, which O published 1 period after it stopped answering. The sum is 5B + 13T_R + 11T_O, at most 26.5 periods of the slower clock with B at most half the slower period. With both resets the two handshakes overlap, and the count from the later release is no longer. The stated bound is 28 periods of the slower clock after the later of the release and the transfer of a word held on the link.
 
 Modes and scan
 --------------

@@ -41,7 +41,7 @@ module ceb_tb;
   // the FIFO crossing: write pointer register, two synchronizer stages, output register, transfer edge
   localparam int CROSSING_LINK_CYCLES = 5;
   // flush end after the later release, in cycles of the slower clock
-  localparam int FLUSH_LIMIT = 26;
+  localparam int FLUSH_LIMIT = 28;
   // clk_evt edges after a release of rst_evt_n in which the counters may still be held in reset
   localparam int RESET_SYNC_EDGES = 3;
   // clk_evt edges from a release of rst_evt_n to the cycle of timebase 0, accepted range
