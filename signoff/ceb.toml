@@ -58,8 +58,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # clock-domain crossings, as the specification's clocks section lists them
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_command_fifo.read_gray", "u_command_fifo.write_gray_published", "u_link_fifo.read_gray", "u_link_fifo.write_gray_published", "u_flush_control.evt_blocked", "u_flush_control.evt_cleared", "u_flush_control.evt_reset_request", "u_flush_control.evt_reset_acknowledge", "u_flush_control.link_blocked", "u_flush_control.link_cleared", "u_flush_control.link_reset_request", "u_flush_control.link_reset_acknowledge"]
-reason = "Gray-coded FIFO pointers and the flush handshake levels (phase, reset request and acknowledge of each domain), each taken through two stages of ceb_sync"
+from = ["u_command_fifo.read_gray", "u_command_fifo.write_gray_published", "u_link_fifo.read_gray", "u_link_fifo.write_gray_published", "u_flush_control.evt_blocked", "u_flush_control.evt_cleared", "u_flush_control.evt_reset_request", "u_flush_control.evt_reset_confirm", "u_flush_control.evt_reset_acknowledge_n", "u_flush_control.link_blocked", "u_flush_control.link_cleared", "u_flush_control.link_reset_request", "u_flush_control.link_reset_confirm", "u_flush_control.link_reset_acknowledge_n"]
+reason = "Gray-coded FIFO pointers and the flush handshake levels (phase, reset request, confirm and acknowledge of each domain), each taken through two stages of ceb_sync"
 
 [[crossing]]
 scheme = "qualified"
