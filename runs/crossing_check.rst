@@ -2,290 +2,309 @@ Crossing and flush check
 ========================
 
 ``make crossing-check`` runs the flush handshake and both FIFOs (ceb_reset_sync, ceb_flush_control,
-ceb_link_fifo, ceb_command_fifo) in Icarus Verilog 13.0. The bench uses a synchronizer model in which
-each bit crosses on its own wire with a random delay below the destination period, and a bit that
-changed less than 150 ps before the edge is captured as a random value. With ``+skew=1`` the flush
-phase bits take the longest wire and the pointer bits the shortest, which is the case of design review
-row S2. Every flop starts in a random state. Every word carries its sequence number. The bench fails
-when a word from before a flush appears after it, when words arrive out of order or are lost without
-a flush, when a port is open in reset or flush, when a word held on the link changes, or when a flush
-ends later than 12 cycles of the slower clock after the later release. A second bench runs the command
-decoder and the registers through the discard state that follows a flush.
+ceb_link_fifo, ceb_command_fifo and one ceb_ingress) in Icarus Verilog 13.0. The bench replaces
+ceb_sync by a model in which each bit crosses on its own wire with a random delay up to the bound of its
+synchronizer. The bound is read from the set_max_delay on the first stage in the crossing constraints
+at the run's periods, which gives 4.0 ns (half the shorter period) for every pointer and flush-state
+crossing at 8700 / 8000 ps. A bit that changed less than 150 ps before the edge is captured as a random
+value. Every flop starts in a random state: the phase, flush, request, confirm, acknowledge, joined and
+answering registers of the flush control, both 5-bit flush-state synchronizers, the reset synchronizers, the
+pointers with their synchronizers, and the FIFO words. Where ceb_flush_control.sv has the settle
+counters of release 1.0, the build defines CROSSING_SETTLE and those take the place of the reset
+handshake registers.
 
-The target runs 21 simulations on 2 threads:
+Every word carries its sequence number. The bench fails when a word from before a flush appears after
+it, when words arrive out of order or are lost without a flush, when a port is open in reset or flush,
+when a word held on the link changes or the clk_evt flush ends while it is held, when fe_busy is low in
+the cycle after a flush or reset cycle, or when a flush ends later than 28 cycles of the slower clock
+after the later release or the transfer of a held link word (``FLUSH_LIMIT`` in the bench, from
+Interface, Resets and flushes). A run fails on a non-zero exit, a time-out, any ERROR line, or a missing
+or non-zero RESULT line. The command decoder bench is unchanged.
+
+Synchronizer check
+------------------
+
+At every capture the model looks back over the source values within the bound and the metastability
+window before the edge. Each captured bit must be a value that the bit held in that time. A Gray
+pointer must also be a value that the source held as a whole, and so must the phase pair {blocked,
+cleared} of a flush-state word. The request, confirm and acknowledge in the same word are independent
+levels that the RTL may change at one edge (one side answers the other's request in the cycle in which
+it moves its own handshake), so they are checked bit by bit only. Two kinds of never-held value are
+accepted and counted:
 
 .. list-table::
    :header-rows: 1
 
-   * - Runs
+   * - RESULT field
+     - Synchronizers
+     - Never-held value accepted when the window contains
+   * - ``reset_mixes``
+     - flush state, phase pair
+     - a change made by the assertion of the sending domain's reset, which can move the phase from
+       released (01) to blocked (10)
+   * - ``clear_mixes``
+     - Gray pointers
+     - a pointer clear (several bits to zero), while the receiving domain is flushing
+
+Any other never-held value fails. Where a clock edge changed more than one bit the message says so
+(``across a clocked change of N bits``). Changes less than a clock period apart and changes of several
+bits are no longer left out. The flush state is held to the check from the first reset of the sending
+domain and the pointers from the start of the word checks, because the random start leaves both
+inconsistent until then, and a window that reaches back to the unknown value before the random start
+is checked bit by bit only. The bench tells each flush-state model of its sending domain's reset and
+fails the run if either model saw none.
+
+A clock edge and a reset assertion in one time step can make a flop output change twice in zero time.
+In the old model each change drew its own wire delay, so the zero-width glitch could arrive alone, and
+both changes now take the same delay. Icarus 13.0 returns wrong counts from ``$countones`` of an
+expression on unpacked array elements in some contexts (8 and 13 for a 2-bit difference), so the model
+copies the operands to a variable first.
+
+The check was run on a copy of rtl/ with the 1.0 flush control in which each domain publishes its phase
+as {blocked, cleared ^ blocked} and the other side decodes it. The handshake is unchanged, but the steps
+to blocked and to released now change both published bits on one edge. Both runs fail, where the same
+runs pass on the unmodified 1.0 copy::
+
+   sweep_evt.1.09evt          FAIL    1 s  RESULT seed=1101 errors=51 out_of_step=51 captures=18384 reset_mixes=11 clear_mixes=46 flushes=79 stretched=0 longest=8.31 held=48 link_words=1246 command_words=638
+   ERROR 2060468: u_flush_control.u_link_phase_sync captured 11, which the source did not hold in the last 4152 ps, across a clocked change of 2 bits
+     source 01 from 2058978
+     source 10 from 2019007
+   sweep_both.1.09evt         FAIL    3 s  RESULT seed=1103 errors=74 out_of_step=74 captures=35331 reset_mixes=27 clear_mixes=99 flushes=166 stretched=0 longest=9.50 held=3 link_words=2053 command_words=1338
+
+A first copy, in which the clk_evt side steps from released (01) straight to blocked (10) when the
+clk_link side blocks again, passed ``sweep_both.1.09evt``, ``sweep_flush.1.09evt``, ``random.1.09evt`` and
+``random.1``. That step happens only when a flush starts before the clk_evt side has returned to idle,
+and those runs gave it no mixed capture, so the check is weak on it.
+
+Runs
+----
+
+The target runs 108 simulations on ``CHECK_THREADS`` (8) threads. Each of 13 period pairs gets eight
+runs, all resets at their minimum length of 2 cycles of their own clock unless noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
      - Resets
+   * - ``sweep_evt``, ``sweep_link``
+     - rst_evt_n or rst_link_n alone, asserted in 100 ps steps across a period of the other clock
+   * - ``sweep_evt_skew``, ``sweep_link_skew``
+     - as above, with ``+skew=1`` (flush-state bits on the longest wire, pointer bits on the shortest)
+   * - ``sweep_both``
+     - both, the first in 100 ps steps across a period of the other clock, the second within 2 cycles
+       of the first's clock, rst_evt_n first and then rst_link_n first
+   * - ``sweep_flush``
+     - one reset, then the other in steps of a tenth of the slower period plus 37 ps, from the first
+       one's assertion to 24 slower cycles after it, with ``+skew=1``
+   * - ``random``, ``skew``
+     - 3 ms, alone and together, 2 to 8 cycles, at random times, just after a flush and just after one
+       side has left its flush, ``skew`` with ``+skew=1``
+
+Between two swept resets the bench waits for the flush to end and then for 10 to 40 slower cycles of
+traffic. The pairs keep clk_evt at or below 115 MHz and clk_link at or below 125 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
      - clk_evt / clk_link (ps)
-   * - 4 sweeps, with and without skew
-     - each reset alone at 2 cycles, asserted in 100 ps steps across a period of the other clock
+     - Pair
+     - clk_evt / clk_link (ps)
+   * - ``1``
+     - 8700 / 8700
+     -
+     -
+   * - ``1.09evt``
      - 8700 / 8000
-   * - 4 sweeps with skew
-     - as above
-     - 10400 / 8000 and 8000 / 10400
-   * - 12 random runs of 1.5 ms, 6 with skew
-     - alone and together, 2 to 8 cycles, at random times and just after a flush ends
-     - 8700 / 8000, 8000 / 8700, 7919 / 9137, 9137 / 7919, 10400 / 8000, 8000 / 10400
-   * - 1 command decoder run
-     - flushes in mid-packet and while a read-back waits
-     - 8700
+     - ``1.09link``
+     - 8700 / 9461
+   * - ``1.33evt``
+     - 10640 / 8000
+     - ``1.33link``
+     - 8700 / 11571
+   * - ``1.5evt``
+     - 12000 / 8000
+     - ``1.5link``
+     - 8700 / 13050
+   * - ``1.59evt``
+     - 12720 / 8000
+     - ``1.59link``
+     - 8700 / 13833
+   * - ``2evt``
+     - 16000 / 8000
+     - ``2link``
+     - 8700 / 17400
+   * - ``4evt``
+     - 32000 / 8000
+     - ``4link``
+     - 8700 / 34800
 
-A run fails on a non-zero exit, a time-out, any ERROR line, or a missing or non-zero RESULT line, and
-the target fails on any failing run or a failed build.
+Four runs stay as before: ``command``, ``stall_1`` (8700 / 8000) and ``stall_2`` (8700 / 9461, which
+was 8000 / 8700 with clk_evt above its frequency) of 0.7 ms with the link stalled through about half of
+the resets, and ``review`` of 0.7 ms with the wire delays of bits 0 and 1 fixed.
 
-Results
--------
+Results on the new handshake
+----------------------------
 
-.. list-table::
-   :header-rows: 1
+The RTL is that of commit 699192d (Interface, Resets and flushes): the reset handshake with request,
+confirm and active-low acknowledge, in which the answering side stays blocked until it sees confirm
+without the request, and a flush bound of 28 cycles of the slower clock. ``make -f tests/tests.mk
+crossing-check CHECK_THREADS=5`` passes all 108 runs in 351 s::
 
-   * - RTL
-     - Result
-     - Failing runs
-     - Longest flush (slow cycles)
-     - Wall time
-   * - rtl/
-     - PASS
-     - 0 of 21
-     - 10.44
-     - 119 s
-   * - scratch copy, S2 pointer reset
-     - FAIL
-     - 14 of 21
-     - 10.23
-     - 105 s
-   * - scratch copy, clear without acknowledge
-     - PASS
-     - 0 of 21
-     - 10.40
-     - 111 s
-
-The S2 copy gives the link FIFO's write pointer, its Gray copy and its published copy an asynchronous
-reset from evt_reset_n::
-
-   -  always_ff @(posedge clk_evt) begin
-   -    if (evt_fifo_clear) begin
-   +  always_ff @(posedge clk_evt or negedge evt_reset_n) begin
-   +    if (!evt_reset_n) begin
-   +      write_pointer <= '0;
-   +      write_gray <= '0;
-   +      write_gray_published <= '0;
-   +    end else if (evt_fifo_clear) begin
-
-On that copy (``make crossing-check CROSSING_RTL=build/checks/bad_rtl_s2``) every random run fails,
-and so do two of the three sweeps of rst_evt_n with skew. No sweep without skew and no sweep of
-rst_link_n fails::
-
-   sweep_evt_skew         FAIL    1 s  RESULT seed=13 errors=5 flushes=79 longest=9.82 link_words=2634 command_words=1439
-   ERROR 4980617: link word 306 after 321
-   ERROR 9292643: link word 597 after 612
-   random_1               FAIL   18 s  RESULT seed=21 errors=113 flushes=1530 longest=9.47 link_words=66977 command_words=51213
-   ERROR 69879032: link word 3636 from before the flush appeared
-   ERROR 69879032: link word 3636 after 3652
-   crossing-check FAIL, 21 of 21 runs finished, 105 s
-
-The cleared pointer reaches the clk_link side before the flush request, which then takes the FIFO for
-non-empty and presents old words.
-
-The second copy removes link_blocked_seen from evt_fifo_clear, so the clk_evt side clears its pointers
-without waiting for the clk_link side. No run detects it. The clk_evt side reaches its blocked phase
-either through its own reset, and then clears only after the reset, the reset synchronizer and the
-3 settle cycles, long after the clk_link side has closed its read port, or because it saw the clk_link
-side's blocked phase, and then the term is already true. No case was found in which the term matters,
-but it was not proven redundant.
-
-Clock ratio
------------
-
-The first run list also had the period pairs 12345 / 7777 and 7777 / 12345 (ratio 1.59). There, both
-random runs with skew fail on rtl/::
-
-   skew_5                 FAIL   10 s  RESULT seed=35 errors=7 flushes=920 longest=9.68 link_words=34800 command_words=29457
-   ERROR 190645837: command word 6007 from before the flush appeared
-   ERROR 190658183: command word 6008 from before the flush appeared
-   ERROR 190670508: command word 6005 from before the flush appeared
-   skew_6                 FAIL   10 s  RESULT seed=36 errors=1 flushes=908 longest=9.70 link_words=35355 command_words=28785
-   ERROR 380054217: link word 16043 from before the flush appeared
-
-In the first of them rst_link_n is asserted while the clk_evt side is finishing a flush. The clk_evt
-side still sees the clk_link side's cleared phase from before that reset, so it clears and releases.
-From the assertion, the clk_link side listens again after its minimum reset, its reset synchronizer
-and its 3 settle cycles, 7 cycles or 54 ns at 7777 ps. An answer that the clk_evt side gave to the old
-phase can arrive later. The new blocked phase takes up to one clk_evt period of wire and 2 clk_evt
-cycles to be seen (37 ns at 12345 ps), and the answer up to one clk_link period of wire and 2 clk_link
-cycles to come back (23 ns), 60 ns in all. The clk_link side took the clk_evt side's release for the
-acknowledge of its new flush, raised cmd_ready and took command word 6007 while the clk_evt side
-started another flush and cleared its read pointer. After both sides finished, the clk_evt side read
-word 6007 and then words out of order. By this count a reset alone is safe while 3 periods of the
-other clock stay below 4 periods of its own, a ratio of about 1.33. At 8700 / 8000 the margin is
-6 ns for rst_link_n alone and 11 ns for rst_evt_n alone.
+   sweep_flush.1              PASS    5 s  RESULT seed=1008 ...
+   crossing-check PASS, 108 of 108 runs finished, 351 s
 
 .. list-table::
    :header-rows: 1
 
-   * - Ratio, with skew
-     - Runs
-     - Failing
-   * - 1.09 and 1 / 1.09
-     - 6 of 0.3 ms, 10 of 1 ms, and the target's runs
-     - 0
-   * - 1.3 and 1 / 1.3
-     - 6 of 0.3 ms, 8 of 1 ms, and the target's runs
-     - 0
-   * - 1.35 and 1 / 1.35
-     - 6 of 0.3 ms
-     - 0
-   * - 1.4 and 1 / 1.4
-     - 6 of 0.3 ms, 8 of 1 ms
-     - 0
-   * - 1.5 and 1 / 1.5
-     - 6 of 0.3 ms, 8 of 1 ms
-     - 1 (12000 / 8000, 0.3 ms, seed 3)
-   * - 1.59 and 1 / 1.59
-     - 2 of 1 ms
-     - 2
+   * - Pair
+     - Passing
+     - Longest flush (slower cycles)
+     - reset_mixes
+     - clear_mixes
+   * - ``1``
+     - 8 of 8
+     - 25.47
+     - 81
+     - 1278
+   * - ``1.09evt``, ``1.09link``
+     - 16 of 16
+     - 22.91
+     - 167
+     - 2226
+   * - ``1.33evt``, ``1.33link``
+     - 16 of 16
+     - 21.39
+     - 132
+     - 1904
+   * - ``1.5evt``, ``1.5link``
+     - 16 of 16
+     - 20.31
+     - 137
+     - 1906
+   * - ``1.59evt``, ``1.59link``
+     - 16 of 16
+     - 19.77
+     - 173
+     - 1093
+   * - ``2evt``, ``2link``
+     - 16 of 16
+     - 18.69
+     - 165
+     - 2368
+   * - ``4evt``, ``4link``
+     - 16 of 16
+     - 15.97
+     - 168
+     - 2441
+   * - ``stall_1``, ``stall_2``, ``review``
+     - 3 of 3
+     - 22.70
+     - 25
+     - 679
+   * - ``command``
+     - 1 of 1
+     -
+     -
+     -
 
-The specification sets the clocks at 115 and 125 MHz, a ratio of 1.09, where no failure was seen. It
-does not say over which ratio the reset protocol holds, and at 1.5 the minimum reset length of 2 cycles
-of the domain's own clock is not enough. The target keeps to ratios up to 1.3, so it passes at the
-specified clocks, and the case stays open until the specification states a ratio or the settle count
-grows with it. It is reproduced with::
+The longest flush, 25.47 slower cycles at 1:1, stays within the derivation of 26.5 (Specification,
+Resets) and the stated 28. No word, port, busy or length check failed, and no capture outside the two
+accepted kinds was seen.
 
-   vvp -n build/checks/crossing/flush.vvp +seed=35 +time=1500000000 +skew=1 +evt_period=12345 +link_period=7777
+Earlier revisions
+-----------------
 
-Not checked
+The handshake went through three revisions in this change, each after a review found a failing case
+(Design review, rows F1 to F9). On the second revision (commit 28b4302), the first version of this
+check failed 56 of 108 runs, all on request and acknowledge changes at one edge, which the
+check then took as never-held values of the whole four-bit word::
+
+   sweep_both.1               FAIL    3 s  RESULT seed=1003 errors=8 out_of_step=8 ...
+   ERROR 107642: u_flush_control.u_evt_phase_sync captured 1001, which the source did not hold in the last 4502 ps, across a clocked change of 2 bits
+
+Those levels are independent, and the check now takes only the phase pair as a whole. On the first
+revision (commit af818b5), 15 runs also failed with ``evt flush ended while a word was held on the
+link``: when the clk_link side saw the request while idle with its ports open, it raised
+link_flush_active and stepped to blocked on the same edge, while the link FIFO loaded a word on that
+edge. The clk_link side now steps to blocked only once link_flush_active was already high.
+
+The check was shown to fail on a bad input: a copy of rtl/ with the 1.0 flush control in which each
+domain publishes its phase as {blocked, cleared ^ blocked}, so that the steps to blocked and to
+released change both phase bits on one edge. ``sweep_evt.1.09evt`` and ``sweep_both.1.09evt`` fail on it
+and pass on the unmodified 1.0 copy::
+
+   sweep_evt.1.09evt          FAIL    1 s  RESULT seed=1101 errors=51 out_of_step=51 ...
+   ERROR 2060468: u_flush_control.u_link_phase_sync captured 11, which the source did not hold in the last 4152 ps, across a clocked change of 2 bits
+
+A copy in which the clk_evt side steps from released (01) straight to blocked (10) passed four runs,
+because that step happens only when a flush starts before the clk_evt side has returned to idle and
+those runs gave it no mixed capture, so the check is weak on it.
+
+Release 1.0
 -----------
 
-The bench replaces ceb_sync by its model and does not run the RTL's own ceb_sync. The restart word,
-the RESUME protocol at the ports and the resets of the whole block are left to the top-level
-testbench, which was not run for this record. Nothing was run on a netlist.
+``make crossing-check-1.0`` copies rtl/ into ``$(CHECK_BUILD)/rtl_1.0``, replaces ceb_flush_control.sv by
+``git show 95a4fa8:rtl/ceb_flush_control.sv``, and runs the 32 runs at 1.5 and 1.59 under the crossing
+constraints with which the fault was recorded (``git show bba86dd:constraints/ceb_crossings.sdc``, a
+bound of one destination period). It succeeds only if the check fails::
+
+   sweep_flush.1.5link        FAIL ...
+   ERROR 25538794: link word 1361 from before the flush appeared
+   skew.1.5link               FAIL ...
+   ERROR 2576026629: link word 99559 from before the flush appeared
+   ERROR 2576052732: link word 99558 after 99559
+   skew.1.59evt               FAIL ...
+   ERROR 329591869: command word 10313 from before the flush appeared
+   skew.1.59link              FAIL ...
+   ERROR 227072143: link word 8986 from before the flush appeared
+   crossing-check FAIL, 32 of 32 runs finished, 114 s
+   crossing-check-1.0 PASS, the check fails on the 1.0 handshake as expected, failing runs: random.1.59evt random.1.59link random.1.5evt random.1.5link skew.1.59evt ...
+
+21 of the 32 runs fail. Five fail on words from before a flush (``sweep_flush.1.5link``,
+``skew.1.5link``, ``sweep_flush.1.59link``, ``skew.1.59evt``, ``skew.1.59link``), two of them also on
+``evt flush ended while a word was held on the link``, and the rest on captures out of step, which the
+old bound allows. The mechanism is the one the earlier record gave: each side ignored the other's phase
+for 3 of its own cycles after its reset, so an answer that the other side gave to the old phase could
+arrive after that and be taken for the acknowledge of the new flush.
+
+With the committed bound of half the shorter period, a run of the whole list on the 1.0 copy failed only
+``random.4link`` and ``skew.4link``, on ``evt flush ended while a word was held on the link``, and passed
+all 32 runs at 1.5 and 1.59. The shorter wires leave the 1.0 settle count more margin there, but its
+ratio limit remains, and the failures at 4:1 were not traced.
 
 Gray pointer bound
 ------------------
 
-The crossing constraints bounded each Gray pointer and flush phase at the destination period, 8.70 ns
-into clk_evt and 8.0 ns into clk_link. A pointer sent from clk_link can step every 8.0 ns, so under
-that bound bit 0 may take 8.6 ns and bit 1 only 0.5 ns. When bit 1 steps one period after bit 0, the
-two wires show bit 1 new and bit 0 old for 100 ps, a value that the source never held, and timing
-still passes. The bench did not see this, because its synchronizer model drew every delay below the
-destination period and nothing compared a synchronized value with the source.
-
-The constraints now bound every pointer and flush-phase crossing at half the shorter period,
-``0.5 * min(evt_period, link_period)``, which is 4.0 ns. The word bounds stay at the read period
-(Specification, Clocks). The synchronizer model takes each synchronizer's bound from the set_max_delay
-on its first stage, which ``tests/crossing/crossing_bounds.tcl`` reads from the constraints at the
-run's clock periods, and draws each bit's delay, per change, up to that bound. A run fails when the
-constraints can't be read or name no synchronizer. At every capture the model checks that the value
-taken was held by the source within the bound and the metastability window before the edge. A change
-of more than one bit (the pointer clear of a flush) and a change less than a clock period after the one
-before (the asynchronous reset of a flush phase) are left out of that check. ``+wire_delayN=PS`` fixes
-the delay of bit N, capped at the bound, and ``CROSSING_SDC`` names another constraints file. The run
-``review`` is the case above: bit 0 at 8.6 ns and bit 1 at 0.5 ns on every synchronizer.
-
-A check that a synchronized pointer moves by at most one step per capture would fail on correct
-hardware. With a pointer stepping every 8.0 ns and captured every 8.70 ns, the link FIFO's read
-pointer moved by two steps in 726 of 31,453 clk_evt captures of a 0.3 ms run of seed 21 (a probe in
-a scratch build, not part of the target), with no capture out of step.
-
-The old bound is the committed constraints file before this change (``git show
-bba86dd:constraints/ceb_crossings.sdc``), copied to ``build/checks_crossing/old_bound``::
-
-   make -f tests/tests.mk crossing-check CHECK_BUILD=build/checks_crossing/old_full \
-       CROSSING_SDC=build/checks_crossing/old_bound/ceb_crossings.sdc
-
-   review                 FAIL   11 s  RESULT seed=51 errors=116 out_of_step=116 gray_checks=487842 flushes=710 stretched=6 longest=9.60 held=131 link_words=31796 command_words=22869
-   ERROR 7243497: u_flush_control.u_link_phase_sync captured 00, which the source did not hold in the last 8850 ps
-     source 01 from 7242902
-     source 11 from 7234907
-     source 10 from 7172635
-   crossing-check FAIL, 24 of 24 runs finished, 160 s
-
-In that capture the clk_link phase stepped from cleared (11) to released (01) 7,995 ps after bit 0
-rose. Bit 0's rise arrived at 7,243,507 ps and bit 1's fall at 7,243,402 ps, so the clk_evt edge at
-7,243,497 ps took idle (00). Besides ``review``, the six random runs without skew and ``stall_2`` fail
-on the old bound, from the random delays alone, and no run fails on the words. With the committed
-constraints every run passes::
-
-   make -f tests/tests.mk crossing-check CHECK_BUILD=build/checks_crossing
-
-   review                 PASS   10 s  RESULT seed=51 errors=0 out_of_step=0 gray_checks=487760 flushes=716 stretched=8 longest=9.14 held=166 link_words=32995 command_words=23745
-   crossing-check PASS, 24 of 24 runs finished, 149 s
-
-.. list-table::
-   :header-rows: 1
-
-   * - Constraints
-     - Failing runs
-     - Captures out of step in ``review``
-     - Longest flush (slow cycles)
-     - Wall time
-   * - old bound (destination period)
-     - 8 of 24
-     - 116
-     - 10.45
-     - 160 s
-   * - half the shorter period
-     - 0 of 24
-     - 0
-     - 9.20
-     - 149 s
-
-With the tighter bound the skew runs give the flush phase at most 4.0 ns more wire than the pointers,
-where they gave it nearly a destination period before, so their longest flush fell from 10.45 to 9.20
-slow cycles.
+A Gray pointer or flush phase that is bounded at the destination period can show a value that the
+source never held, because bit 0 may take 8.6 ns and bit 1 only 0.5 ns while the source steps every
+8.0 ns. The constraints bound every pointer and flush-state crossing at ``0.5 * min(evt_period,
+link_period)`` instead (Specification, Clocks), and the model draws each delay up to that bound. The
+``review`` run fixes bit 0 at 8.6 ns and bit 1 at 0.5 ns, each capped at the bound. With the old bound
+(``git show bba86dd:constraints/ceb_crossings.sdc``) the earlier record saw 116 captures out of step in
+``review``. It passes on rtl/ and on the 1.0 copy with the present bound.
 
 Word held through rst_evt_n
 ---------------------------
 
-The flush bench now checks, from the first rst_link_n on, that once link_evt_valid is high it stays
-high with link_evt_data unchanged until a clk_link edge at which link_evt_ready is high, unless
-rst_link_n is asserted in between. It also checks that the clk_evt side stays in its flush while the
-clk_link side is flushing with a word presented, and that a ceb_ingress driven by the flush, with
-running and the channel enable tied high, keeps busy high in every clk_evt cycle after a cycle of
-flush or reset. The runs ``stall_1`` and ``stall_2`` hold link_evt_ready low through about half of the
-resets, which are then rst_evt_n alone, from 1 to 20 clk_link cycles before the reset until up to
-400 clk_link cycles after its release.
-They fail when no word was held on the link through rst_evt_n and taken afterwards (``held``), or when
-no flush was stretched beyond 12 slow cycles from the release (``stretched``). Each flush is still
-checked to end within 12 slow cycles of the later of the release and the transfer of the held word::
-
-   stall_1                PASS   10 s  RESULT seed=41 errors=0 out_of_step=0 gray_checks=496135 flushes=473 stretched=180 longest=9.00 held=276 link_words=21542 command_words=17361
-   stall_2                PASS    9 s  RESULT seed=42 errors=0 out_of_step=0 gray_checks=497527 flushes=420 stretched=185 longest=9.00 held=256 link_words=19536 command_words=16254
-
-Three copies of rtl/ in ``build/checks_crossing`` each break one of these, and each fails all four
-runs of ``make -f tests/tests.mk crossing-check CROSSING_RTL=DIR CROSSING_RUNS="sweep_evt random_1
-stall_1 stall_2"``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Copy
-     - Change
-     - First failure in stall_1
-   * - bad_withdraw
-     - link_evt_valid also falls while link_flush_active is high
-     - link_evt_valid fell before the word was taken
-   * - bad_noidle
-     - the clk_link side publishes blocked without waiting for link_output_idle
-     - evt flush ended while a word was held on the link
-   * - bad_nobusy
-     - flush_active removed from busy_next in ceb_ingress
-     - fe_busy low in a cycle after an evt flush or reset cycle
-
-On bad_withdraw the older check of the held word fails as well.
+From the first rst_link_n on, once link_evt_valid is high it must stay high with link_evt_data unchanged
+until a clk_link edge with link_evt_ready high, unless rst_link_n is asserted. The clk_evt side must stay
+in its flush while the clk_link side is flushing with a word presented, and the ingress must keep busy
+high in every clk_evt cycle after a cycle of flush or reset. ``stall_1`` and ``stall_2`` hold
+link_evt_ready low through about half of the resets, which are then rst_evt_n alone, and fail when no
+word was held through rst_evt_n (``held``) or no flush was stretched beyond 28 slower cycles
+(``stretched``). Both pass on rtl/.
 
 Not checked
 -----------
 
-The model gives no launch clock skew, and the FIFO words reach the read side without delay, so the
-word bounds are covered by the derivation alone. The constraints were read by OpenROAD on the
-analysis database in ``build/analysis`` only to see that the 4.0 ns bound applies to the synchronizer
-first stages. No timing of the final layout was run with them. A flush phase can change twice within
-about 1 ns when its domain's reset is asserted right after a clocked step (released 01, idle 00 and
-then blocked 10, 1,035 ps apart in random_1), so the other side can take cleared (11) for one
-capture. The model leaves such changes unchecked. The word checks pass with them, but the case was
-not proven harmless. The top-level testbench as committed at bba86dd was run for reset_evt with
-seeds 1 to 3, and passed.
+The bench does not run the RTL's own ceb_sync. The model gives no launch clock skew, and the FIFO words
+reach the read side without delay, so the word bounds rest on their derivation. The restart word, the
+RESUME protocol and the resets of the whole block are left to the top-level testbench, which was not
+run for this record, and nothing was run on a netlist. The mixed flush-state captures that a reset
+makes are accepted by rule here, and the word checks of these runs pass with them. The proof of the
+handshake (runs, Crossing proof) lets each first stage take either value of a changing bit. The
+flush-length check was seen to fail with the earlier bound of 20 cycles in a scratch copy of the bench
+(``sweep_flush.1``: ``ERROR 788372: flush ended 20.89 slow cycles after the later release``), and no run
+reached 28.

@@ -3,15 +3,16 @@
 #   make xcheck                           no control output unknown after reset
 #   make crossing-check CROSSING_RTL=DIR  either of them on another RTL folder
 #   make crossing-check CROSSING_SDC=FILE CROSSING_RUNS=review  one run on other crossing constraints
+#   make crossing-check-1.0               crossing check on the flush control of release 1.0, expected to fail
 #   make xcheck XCHECK_RTL=DIR
 
 TESTS_MK := $(lastword $(MAKEFILE_LIST))
 BUILD ?= build
 CHECK_BUILD ?= $(BUILD)/checks
-CHECK_THREADS ?= 2
+CHECK_THREADS ?= 8
 CHECK_TIMEOUT ?= 300
 
-.PHONY: crossing-check crossing-runs xcheck
+.PHONY: crossing-check crossing-runs crossing-check-1.0 xcheck
 
 # crossing check
 
@@ -30,50 +31,52 @@ CROSSING_COMMAND_FILES := $(CROSSING_COMMON) $(CROSSING_RTL)/ceb_command.sv $(CR
 	tests/crossing/ceb_command_tb.sv
 
 # Each run is a bench and its plusargs, with periods in ps. A sweep asserts
-# one reset alone at its minimum length in 100 ps steps across a period of
-# the other clock (1 rst_evt_n, 2 rst_link_n). Random runs apply resets
-# alone and together, of random length, at random times and just after a
-# flush. +skew=1 lets pointer bits arrive up to the bound before the flush
-# phase bits. +stall=1 holds the link stalled through about half of the
-# resets, which are then rst_evt_n alone. The review run fixes the wire delay of bit 0
-# at 8.6 ns and of bit 1 at 0.5 ns, each capped at its bound. The period
-# pairs stay within a ratio of 1.3 either way.
+# resets at their minimum length in 100 ps steps across a period of the
+# other clock: rst_evt_n alone (+sweep=1), rst_link_n alone (+sweep=2), or
+# both (+sweep=3, each first in turn, the second within 2 cycles of the
+# first's clock). +sweep=4 asserts one reset and then the other in steps of
+# a tenth of the slower period, across the whole flush of the first. Random runs apply resets alone and together, of random
+# length, at random times and just after a flush. +skew=1 gives the
+# flush-state bits the longest wire and the pointer bits the shortest.
+# +stall=1 holds the link stalled through about half of the resets, which
+# are then rst_evt_n alone. The review run fixes the wire delay of bit 0 at
+# 8.6 ns and of bit 1 at 0.5 ns, each capped at its bound.
 CROSSING_EVT_PERIOD := 8700
 CROSSING_LINK_PERIOD := 8000
-CROSSING_SLOW_EVT := +evt_period=10400 +link_period=8000
-CROSSING_SLOW_LINK := +evt_period=8000 +link_period=10400
-CROSSING_TIME := +time=1500000000
+CROSSING_TIME := +time=3000000000
 CROSSING_SHORT_TIME := +time=700000000
 crossing.command := command
-crossing.sweep_evt := flush +seed=11 +sweep=1
-crossing.sweep_link := flush +seed=12 +sweep=2
-crossing.sweep_evt_skew := flush +seed=13 +sweep=1 +skew=1
-crossing.sweep_link_skew := flush +seed=14 +sweep=2 +skew=1
-crossing.sweep_evt_slow_evt := flush +seed=15 +sweep=1 +skew=1 $(CROSSING_SLOW_EVT)
-crossing.sweep_link_slow_evt := flush +seed=16 +sweep=2 +skew=1 $(CROSSING_SLOW_EVT)
-crossing.sweep_evt_slow_link := flush +seed=17 +sweep=1 +skew=1 $(CROSSING_SLOW_LINK)
-crossing.sweep_link_slow_link := flush +seed=18 +sweep=2 +skew=1 $(CROSSING_SLOW_LINK)
-crossing.random_1 := flush +seed=21 $(CROSSING_TIME)
-crossing.random_2 := flush +seed=22 $(CROSSING_TIME) +evt_period=8000 +link_period=8700
-crossing.random_3 := flush +seed=23 $(CROSSING_TIME) +evt_period=7919 +link_period=9137
-crossing.random_4 := flush +seed=24 $(CROSSING_TIME) +evt_period=9137 +link_period=7919
-crossing.random_5 := flush +seed=25 $(CROSSING_TIME) $(CROSSING_SLOW_EVT)
-crossing.random_6 := flush +seed=26 $(CROSSING_TIME) $(CROSSING_SLOW_LINK)
-crossing.skew_1 := flush +seed=31 $(CROSSING_TIME) +skew=1
-crossing.skew_2 := flush +seed=32 $(CROSSING_TIME) +skew=1 +evt_period=8000 +link_period=8700
-crossing.skew_3 := flush +seed=33 $(CROSSING_TIME) +skew=1 +evt_period=7919 +link_period=9137
-crossing.skew_4 := flush +seed=34 $(CROSSING_TIME) +skew=1 +evt_period=9137 +link_period=7919
-crossing.skew_5 := flush +seed=35 $(CROSSING_TIME) +skew=1 $(CROSSING_SLOW_EVT)
-crossing.skew_6 := flush +seed=36 $(CROSSING_TIME) +skew=1 $(CROSSING_SLOW_LINK)
 crossing.stall_1 := flush +seed=41 $(CROSSING_SHORT_TIME) +stall=1
-crossing.stall_2 := flush +seed=42 $(CROSSING_SHORT_TIME) +stall=1 +evt_period=8000 +link_period=8700
+crossing.stall_2 := flush +seed=42 $(CROSSING_SHORT_TIME) +stall=1 +evt_period=8700 +link_period=9461
 crossing.review := flush +seed=51 $(CROSSING_SHORT_TIME) +wire_delay0=8600 +wire_delay1=500
-CROSSING_RUNS ?= command \
-	sweep_evt sweep_link sweep_evt_skew sweep_link_skew \
-	sweep_evt_slow_evt sweep_link_slow_evt sweep_evt_slow_link sweep_link_slow_link \
-	random_1 random_2 random_3 random_4 random_5 random_6 \
-	skew_1 skew_2 skew_3 skew_4 skew_5 skew_6 \
-	stall_1 stall_2 review
+
+# Period pairs, named by the ratio and the slower clock, as
+# name:evt_period:link_period:seed. Neither clock runs above its specified
+# frequency, and the ratio spans 1:4 to 4:1.
+CROSSING_PAIRS := 1:8700:8700:100 \
+	1.09evt:8700:8000:110 1.09link:8700:9461:120 \
+	1.33evt:10640:8000:130 1.33link:8700:11571:140 \
+	1.5evt:12000:8000:150 1.5link:8700:13050:160 \
+	1.59evt:12720:8000:170 1.59link:8700:13833:180 \
+	2evt:16000:8000:190 2link:8700:17400:200 \
+	4evt:32000:8000:210 4link:8700:34800:220
+
+define crossing_pair
+crossing.sweep_evt.$(1) := flush +seed=$(4)1 +sweep=1 +evt_period=$(2) +link_period=$(3)
+crossing.sweep_link.$(1) := flush +seed=$(4)2 +sweep=2 +evt_period=$(2) +link_period=$(3)
+crossing.sweep_both.$(1) := flush +seed=$(4)3 +sweep=3 +evt_period=$(2) +link_period=$(3)
+crossing.sweep_flush.$(1) := flush +seed=$(4)8 +sweep=4 +skew=1 +evt_period=$(2) +link_period=$(3)
+crossing.sweep_evt_skew.$(1) := flush +seed=$(4)4 +sweep=1 +skew=1 +evt_period=$(2) +link_period=$(3)
+crossing.sweep_link_skew.$(1) := flush +seed=$(4)5 +sweep=2 +skew=1 +evt_period=$(2) +link_period=$(3)
+crossing.random.$(1) := flush +seed=$(4)6 $(CROSSING_TIME) +evt_period=$(2) +link_period=$(3)
+crossing.skew.$(1) := flush +seed=$(4)7 $(CROSSING_TIME) +skew=1 +evt_period=$(2) +link_period=$(3)
+CROSSING_PAIR_RUNS += sweep_evt.$(1) sweep_link.$(1) sweep_both.$(1) sweep_flush.$(1) \
+	sweep_evt_skew.$(1) sweep_link_skew.$(1) random.$(1) skew.$(1)
+endef
+
+crossing_field = $(word $(2),$(subst :, ,$(1)))
+$(foreach pair,$(CROSSING_PAIRS),$(eval $(call crossing_pair,$(call crossing_field,$(pair),1),$(call crossing_field,$(pair),2),$(call crossing_field,$(pair),3),$(call crossing_field,$(pair),4))))
+CROSSING_RUNS ?= command $(CROSSING_PAIR_RUNS) stall_1 stall_2 review
 CROSSING_LOGS := $(patsubst %,$(CROSSING_BUILD)/%.log,$(CROSSING_RUNS))
 
 crossing-check:
@@ -92,8 +95,11 @@ crossing-check:
 
 crossing-runs: $(CROSSING_LOGS)
 
+# The settle counters exist only in the flush control of release 1.0, so
+# the bench gives them their random start only where the RTL has them.
 $(CROSSING_BUILD)/flush.vvp: $(CROSSING_FLUSH_FILES)
-	@iverilog -g2012 -o $@ -s ceb_flush_tb $^ > $(CROSSING_BUILD)/flush.build 2>&1 \
+	@defines=$$(grep -qw evt_settle $(CROSSING_RTL)/ceb_flush_control.sv && echo -DCROSSING_SETTLE); \
+	iverilog -g2012 $$defines -o $@ -s ceb_flush_tb $^ > $(CROSSING_BUILD)/flush.build 2>&1 \
 		|| { cat $(CROSSING_BUILD)/flush.build; echo "FAIL flush bench build"; exit 1; }
 
 $(CROSSING_BUILD)/command.vvp: $(CROSSING_COMMAND_FILES)
@@ -124,9 +130,43 @@ $(CROSSING_BUILD)/%.log: $(CROSSING_BUILD)/flush.vvp $(CROSSING_BUILD)/command.v
 	elif ! echo "$$result" | grep -Eq ' errors=0( |$$)'; then verdict=FAIL; \
 	else verdict=PASS; fi; \
 	mv $@.part $@; \
-	printf '%-22s %s %4d s  %s\n' $* "$$verdict" $$seconds "$$result"; \
+	printf '%-26s %s %4d s  %s\n' $* "$$verdict" $$seconds "$$result"; \
 	grep '^ERROR' $@ | head -n 3; \
 	[ "$$verdict" = PASS ]
+
+# The flush handshake of release 1.0 waits a fixed 3 cycles after its own
+# reset, which is too short once the other clock is much slower. This
+# target runs the check on a copy of rtl/ with that flush control and
+# The flush control of release 1.0 against the runs at ratios 1.5 and 1.59,
+# under the crossing constraints with which its fault was recorded (the
+# bound of one destination period, before a4a9923). The target succeeds only
+# when the check fails and names the failing runs. With the committed bound
+# of half the shorter period, a run of the whole list on that RTL failed at
+# 4:1 only (runs, Crossing check).
+CROSSING_RELEASE := 95a4fa8
+CROSSING_RELEASE_SDC_COMMIT := bba86dd
+CROSSING_RELEASE_RTL := $(CHECK_BUILD)/rtl_1.0
+CROSSING_RELEASE_RUNS := $(filter %.1.5evt %.1.5link %.1.59evt %.1.59link,$(CROSSING_PAIR_RUNS))
+
+crossing-check-1.0:
+	@rm -rf $(CROSSING_RELEASE_RTL)
+	@mkdir -p $(CROSSING_RELEASE_RTL)
+	@cp -r rtl/. $(CROSSING_RELEASE_RTL)/
+	@git show $(CROSSING_RELEASE):rtl/ceb_flush_control.sv > $(CROSSING_RELEASE_RTL)/ceb_flush_control.sv
+	@git show $(CROSSING_RELEASE_SDC_COMMIT):constraints/ceb_crossings.sdc > $(CROSSING_RELEASE_RTL)/ceb_crossings.sdc
+	@$(MAKE) -f $(TESTS_MK) --no-print-directory crossing-check CROSSING_RTL=$(CROSSING_RELEASE_RTL) \
+		CROSSING_SDC=$(CROSSING_RELEASE_RTL)/ceb_crossings.sdc CROSSING_RUNS="$(CROSSING_RELEASE_RUNS)" \
+		CROSSING_BUILD=$(CHECK_BUILD)/crossing_1.0 > $(CHECK_BUILD)/crossing_1.0.txt 2>&1; \
+	status=$$?; \
+	grep -v '^make' $(CHECK_BUILD)/crossing_1.0.txt; \
+	failing=$$(grep -E '^[a-z_0-9.]+ +FAIL' $(CHECK_BUILD)/crossing_1.0.txt | awk '{print $$1}' | sort | tr '\n' ' '); \
+	if [ $$status -eq 0 ]; then \
+		echo "crossing-check-1.0 FAIL, the 1.0 handshake passed the check"; exit 1; \
+	elif [ -z "$$failing" ]; then \
+		echo "crossing-check-1.0 FAIL, the check failed without a failing run"; exit 1; \
+	else \
+		echo "crossing-check-1.0 PASS, the check fails on the 1.0 handshake as expected, failing runs: $$failing"; \
+	fi
 
 # four-state check
 

@@ -5,7 +5,13 @@ module ceb_flush_tb;
   localparam int RESET_EVT = 1;
   localparam int RESET_LINK = 2;
   localparam int RESET_BOTH = 3;
+  localparam int RESET_SWEEP_BOTH = 3;
+  localparam int RESET_SWEEP_FLUSH = 4;
   localparam int SEQUENCE_LIMIT = 1 << 18;
+
+  // longest flush in cycles of the slower clock, counted from the later
+  // release or the transfer of a held link word (Interface, Resets and flushes)
+  localparam real FLUSH_LIMIT = 28.0;
 
   // run settings
   longint evt_period = 8700;
@@ -186,8 +192,21 @@ module ceb_flush_tb;
     u_flush_control.link_blocked = $urandom;
     u_flush_control.link_cleared = $urandom;
     u_flush_control.link_flush_active = $urandom;
+`ifdef CROSSING_SETTLE
     u_flush_control.evt_settle = $urandom;
     u_flush_control.link_settle = $urandom;
+`else
+    u_flush_control.evt_reset_request = $urandom;
+    u_flush_control.evt_reset_confirm = $urandom;
+    u_flush_control.evt_reset_acknowledge_n = $urandom;
+    u_flush_control.evt_joined = $urandom;
+    u_flush_control.evt_restarting = $urandom;
+    u_flush_control.link_reset_request = $urandom;
+    u_flush_control.link_reset_confirm = $urandom;
+    u_flush_control.link_reset_acknowledge_n = $urandom;
+    u_flush_control.link_joined = $urandom;
+    u_flush_control.link_restarting = $urandom;
+`endif
     u_flush_control.u_link_phase_sync.sync_stage1 = $urandom;
     u_flush_control.u_link_phase_sync.sync_stage2 = $urandom;
     u_flush_control.u_evt_phase_sync.sync_stage1 = $urandom;
@@ -226,12 +245,27 @@ module ceb_flush_tb;
     initial #1 u_command_fifo.gen_word[word].word_data = $urandom;
   end
 
-  // the synchronizer model must have found both phase crossings by name
+  // the synchronizer model must have found both flush-state crossings by name
   initial begin
     #1;
-    if (!u_flush_control.u_link_phase_sync.phase_wire || !u_flush_control.u_evt_phase_sync.phase_wire) begin
-      fail("flush phase synchronizers not found");
+    if (!u_flush_control.u_link_phase_sync.flush_state || !u_flush_control.u_evt_phase_sync.flush_state) begin
+      fail("flush-state synchronizers not found");
     end
+  end
+
+  // each flush-state synchronizer is told of its sending domain's reset
+  always @(link_reset_n) u_flush_control.u_link_phase_sync.source_reset_n = link_reset_n;
+  always @(evt_reset_n) u_flush_control.u_evt_phase_sync.source_reset_n = evt_reset_n;
+
+  // and each pointer synchronizer of its receiving domain's flush
+  always @(link_flush_active) begin
+    u_link_fifo.u_write_pointer_sync.receiver_flushing = link_flush_active;
+    u_command_fifo.u_read_pointer_sync.receiver_flushing = link_flush_active;
+  end
+
+  always @(evt_flush_active) begin
+    u_link_fifo.u_read_pointer_sync.receiver_flushing = evt_flush_active;
+    u_command_fifo.u_write_pointer_sync.receiver_flushing = evt_flush_active;
   end
 
   // pointer clears seen by each side
@@ -321,6 +355,14 @@ module ceb_flush_tb;
         && evt_generation > 0 && link_generation > 0) begin
       checking <= 1;
     end
+  end
+
+  // pointers held to the whole-value check from here on
+  always @(posedge checking) begin
+    u_link_fifo.u_read_pointer_sync.whole_value_check = 1;
+    u_link_fifo.u_write_pointer_sync.whole_value_check = 1;
+    u_command_fifo.u_read_pointer_sync.whole_value_check = 1;
+    u_command_fifo.u_write_pointer_sync.whole_value_check = 1;
   end
 
   // link words
@@ -520,23 +562,29 @@ module ceb_flush_tb;
       start = (held_until > later_release) ? held_until : later_release;
       cycles = real'($time - start) / real'(slow_period);
       flushes++;
-      if (real'($time - later_release) / real'(slow_period) > 12.0) stretched++;
+      if (real'($time - later_release) / real'(slow_period) > FLUSH_LIMIT) stretched++;
       if (cycles > longest) longest = cycles;
-      if (cycles > 12.0) fail($sformatf("flush ended %0.2f slow cycles after the later release", cycles));
+      if (cycles > FLUSH_LIMIT) fail($sformatf("flush ended %0.2f slow cycles after the later release", cycles));
       measuring = 0;
     end
   end
 
-  // resets alone or together, at minimum length or longer
-  task automatic pulse_reset(int which, int cycles);
+  // resets alone or together, at minimum length or longer. together, the
+  // second is asserted within 2 cycles of the first's clock, so they overlap
+  // at minimum length.
+  task automatic pulse_reset(int which, int cycles, int evt_first = -1);
+    longint lag;
+    if (evt_first < 0) evt_first = $urandom_range(0, 1);
+    lag = longint'($urandom_range(0, 32'(2 * (evt_first ? evt_period : link_period))));
     fork
       if (which != RESET_LINK) begin
+        if (which == RESET_BOTH && !evt_first) #(lag);
         rst_evt_n = 0;
         #(evt_period * cycles + $urandom_range(0, 200));
         rst_evt_n = 1;
       end
       if (which != RESET_EVT) begin
-        if (which == RESET_BOTH) #($urandom_range(0, 30000));
+        if (which == RESET_BOTH && evt_first) #(lag);
         rst_link_n = 0;
         #(link_period * cycles + $urandom_range(0, 200));
         rst_link_n = 1;
@@ -544,11 +592,20 @@ module ceb_flush_tb;
     join
   endtask
 
+  // traffic between two swept resets
+  task automatic sweep_gap();
+    #(slow_period * 4);
+    wait (!evt_flush_active && !link_flush_active);
+    #(slow_period * $urandom_range(10, 40));
+  endtask
+
   // stimulus
   int link_words_at_end;
   int command_words_at_end;
   int out_of_step;
-  int gray_checks;
+  int captures;
+  int reset_mixes;
+  int clear_mixes;
   logic stall_ended = 0;
 
   initial begin
@@ -566,7 +623,7 @@ module ceb_flush_tb;
       pulse_reset(RESET_EVT, 2);
     end
 
-    if (sweep != 0) begin
+    if (sweep == RESET_EVT || sweep == RESET_LINK) begin
       // one reset alone at minimum length, asserted in 100 ps steps across a period of the other clock
       longint other_period;
       other_period = (sweep == RESET_EVT) ? link_period : evt_period;
@@ -575,7 +632,42 @@ module ceb_flush_tb;
         else @(posedge clk_evt);
         #(offset);
         pulse_reset(sweep, 2);
-        #($urandom_range(400000, 600000));
+        sweep_gap();
+      end
+    end else if (sweep == RESET_SWEEP_BOTH) begin
+      // both resets at minimum length, the first asserted in 100 ps steps
+      // across a period of the other clock, rst_evt_n first and then rst_link_n first
+      for (longint offset = 0; offset < link_period; offset += 100) begin
+        @(posedge clk_link);
+        #(offset);
+        pulse_reset(RESET_BOTH, 2, 1);
+        sweep_gap();
+      end
+      for (longint offset = 0; offset < evt_period; offset += 100) begin
+        @(posedge clk_evt);
+        #(offset);
+        pulse_reset(RESET_BOTH, 2, 0);
+        sweep_gap();
+      end
+    end else if (sweep == RESET_SWEEP_FLUSH) begin
+      // one reset at minimum length, then the other at minimum length,
+      // asserted in steps of a tenth of the slower period (plus 37 ps, so
+      // that the steps drift against both clocks) from the first one's
+      // assertion to 24 slower cycles after it, which spans the whole flush
+      int step;
+      step = 0;
+      for (longint delay = 0; delay < 24 * slow_period; delay += slow_period / 10 + 37) begin
+        logic evt_first;
+        evt_first = step[0];
+        step++;
+        fork
+          pulse_reset(evt_first ? RESET_EVT : RESET_LINK, 2);
+          begin
+            #(delay);
+            pulse_reset(evt_first ? RESET_LINK : RESET_EVT, 2);
+          end
+        join
+        sweep_gap();
       end
     end else begin
       while ($time < run_time) begin
@@ -637,23 +729,33 @@ module ceb_flush_tb;
     if (stall != 0 && held_through_evt_reset == 0) fail("no word was held on the link through rst_evt_n");
     if (stall != 0 && stretched == 0) fail("no flush was stretched by a stalled link");
 
+    // a flush-state synchronizer that never saw its sending domain's reset can't tell a reset mix
+    if (u_flush_control.u_link_phase_sync.source_resets == 0 || u_flush_control.u_evt_phase_sync.source_resets == 0) begin
+      fail("a flush-state synchronizer saw no reset of its sending domain");
+    end
+
     // out-of-step captures count as errors
     out_of_step = u_link_fifo.u_read_pointer_sync.errors + u_link_fifo.u_write_pointer_sync.errors
                 + u_command_fifo.u_read_pointer_sync.errors + u_command_fifo.u_write_pointer_sync.errors
                 + u_flush_control.u_link_phase_sync.errors + u_flush_control.u_evt_phase_sync.errors;
-    gray_checks = u_link_fifo.u_read_pointer_sync.checked + u_link_fifo.u_write_pointer_sync.checked
-                + u_command_fifo.u_read_pointer_sync.checked + u_command_fifo.u_write_pointer_sync.checked
-                + u_flush_control.u_link_phase_sync.checked + u_flush_control.u_evt_phase_sync.checked;
+    captures = u_link_fifo.u_read_pointer_sync.checked + u_link_fifo.u_write_pointer_sync.checked
+             + u_command_fifo.u_read_pointer_sync.checked + u_command_fifo.u_write_pointer_sync.checked
+             + u_flush_control.u_link_phase_sync.checked + u_flush_control.u_evt_phase_sync.checked;
+    reset_mixes = u_flush_control.u_link_phase_sync.reset_mixes + u_flush_control.u_evt_phase_sync.reset_mixes;
+    clear_mixes = u_link_fifo.u_read_pointer_sync.clear_mixes + u_link_fifo.u_write_pointer_sync.clear_mixes
+                + u_command_fifo.u_read_pointer_sync.clear_mixes + u_command_fifo.u_write_pointer_sync.clear_mixes;
     errors += out_of_step;
-    $display("RESULT seed=%0d errors=%0d out_of_step=%0d gray_checks=%0d flushes=%0d stretched=%0d longest=%0.2f held=%0d link_words=%0d command_words=%0d",
-             seed, errors, out_of_step, gray_checks, flushes, stretched, longest, held_through_evt_reset, link_words, command_words);
+    $display("RESULT seed=%0d errors=%0d out_of_step=%0d captures=%0d reset_mixes=%0d clear_mixes=%0d flushes=%0d stretched=%0d longest=%0.2f held=%0d link_words=%0d command_words=%0d",
+             seed, errors, out_of_step, captures, reset_mixes, clear_mixes, flushes, stretched, longest, held_through_evt_reset,
+             link_words, command_words);
     $finish;
   end
 
-  // a flush that never ends stops the stimulus
+  // a flush that never ends stops the stimulus. a sweep has at most about
+  // 700 steps of at most 100 slower cycles each.
   initial begin
     #2;
-    #(run_time + 200000000);
+    #(run_time + 200000000 + ((sweep != 0) ? 70000 * slow_period : 0));
     fail("timeout");
     $display("RESULT seed=%0d errors=%0d timeout", seed, errors);
     $finish;
