@@ -87,3 +87,78 @@ The plan was reviewed before design work by working concrete cases through it: o
      - serious
      - every pointer and flush-phase crossing is bounded at half the shorter period, 4.0 ns, so the skew between its bits stays below a source period with launch clock skew added; the FIFO words keep the read period (Specification, Clocks)
      - ``make crossing-check``, whose synchronizer model draws each bit's wire delay up to the bound in the constraints and flags any capture the source did not hold. Its run review (8.6 ns on bit 0, 0.5 ns on bit 1) fails on the old bounds with 116 captures out of step and passes on the new ones (runs, Crossing check); the signoff command's timing of the bounds
+
+Release 1.1: flush handshake
+----------------------------
+
+The reset and flush handshake was reworked for release 1.1 so that it holds at any clock ratio from 1:4 to 4:1 and any reset timing. Each revision of the specification's Clocks and Resets sections and of the interface's Resets and flushes section was worked through again by a review that had no part in it, with each reset alone and both, asserted in every phase of the other side, at ratios 1:4, 1:1.09, 1:2.2, 1.5:1 and 4:1, with synchronizer bits late up to the constrained bound. The reviews built event-level models of the written rules. Rows F1 to F3 are the faults that release 1.0 left open. The crossing check and the proof are ``make crossing-check`` and ``make crossing-proof`` (runs, Crossing check, and runs, Crossing proof).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - At 12345 / 7777 ps, and at 12000 / 8000 ps, rst_link_n alone lets a command word from before the flush through, and words then arrive out of order. Each side ignored the other's phase for 3 of its own cycles after its reset, so the reset side took the other side's release of the older flush for the acknowledge of its new one once 3 periods of the other clock no longer fit into 4 of its own.
+     - serious
+     - a reset handshake (request, confirm, acknowledge) replaces the settle count, and the other side answers a request from blocked, so no count of cycles and no clock ratio enters the handshake
+     - ``make crossing-check``, 13 period pairs from 1:4 to 4:1; ``make crossing-check-1.0``, in which the 1.0 handshake fails 21 of the 32 runs at 1.5 and 1.59, five of them on words; ``make crossing-proof``
+   * - F2
+     - A reset asserted just after a clocked step moves a phase from released (01) to blocked (10), so the other side can capture cleared (11) or idle (00) for one cycle, and the crossing check left such changes out.
+     - moderate
+     - no change of encoding: each phase step depends on one bit, or in released on both being 1, and a domain in reset is blocked with frozen pointers, so a mixed value gives the step of the old or the new value or one more cycle of waiting (Interface, Resets and flushes). The synchronizer model now checks every capture bit by bit and the phase pair as a whole, and accepts a never-held phase only across a reset assertion, counted as reset_mixes
+     - ``make crossing-check`` (reset_mixes in every run, failing on a copy whose clocked steps change two phase bits); ``make crossing-proof``, whose first stages take either value of a changing bit
+   * - F3
+     - test=restart passed on a copy whose pending start waits only for the back end to be idle and not for the matcher.
+     - moderate
+     - a round writes a start while a hit pair waits for a wide window to close with the back end empty, and checks through fe_busy, ACCEPTS, REJECTS and the ACTIVE registers that the start takes effect only after the pair is decided on the old window
+     - test=restart (fails on that copy at seeds 1 and 3)
+   * - F4
+     - First revision, in which a reset raised the request at once: at 1:4, rst_evt_n asserted again 44 ns after the request fell, before the acknowledge did. The clk_link side acted on the short low pulse, lowered its acknowledge and cleared; the clk_evt side ended its new request on the old acknowledge, released, and the two sides then deadlocked or ran a second flush, which lost the restart word. At 1.5:1 the same pair of rst_link_n read a stale command word.
+     - serious
+     - second revision: a reset lowers the request, and the request is raised only once the acknowledge is seen deasserted
+     - ``make crossing-check`` sweep_flush at each pair; ``make crossing-proof``
+   * - F5
+     - With "sees the other cleared" read as phase 11, rst_link_n alone at 8.70 / 8.0 ns deadlocks: the clk_link side holds cleared for one 8.0 ns cycle, the clk_evt side samples 10 and then 01, never 11, and waits in cleared while the clk_link side waits in released.
+     - serious
+     - the step table names the level that each step reads: blocked and cleared each on one bit, released on the phase not being 11
+     - ``make crossing-check``; ``make crossing-proof``
+   * - F6
+     - The text left open which bit each step tests, the path back from released, the priority of raising and lowering the acknowledge, whether the synchronizers are reset, where the flush bound is counted from, whether the clk_link side latches a pending flush while a word is held, that the answering side's own handshake goes on, and when a cleared pointer is published.
+     - minor
+     - step tables for the reset handshake and the phase handshake; the acknowledge as a register; the bound counted from the pins; publication of the pointers and their clear stated (Interface, Resets and flushes)
+     - the third review, which found no fault under the written rules
+   * - F7
+     - The bound of 20 slower cycles, kept from the first revision, was exceeded once the request waited for the acknowledge: test=reset_min at seed 2 saw 22.9 cycles, and the crossing check 24.49.
+     - moderate
+     - the bound is derived from the synchronizer latency, 5B + 13T_R + 11T_O, at most 26.5 slower cycles, and stated as 28 (Specification, Resets)
+     - the bench's flush-length check in test=reset_evt, reset_link and reset_min; the crossing check's (longest 25.47 at 1:1)
+   * - F8
+     - Second revision: at 1.5:1, rst_link_n asserted again 3.8 ns after its request rose. The clk_evt side answered the short request, and its acknowledge arrived after the clk_link side had raised its new request, which it then ended. The clk_evt side, no longer seeing a request, cleared and released on stale phases, so cmd_ready rose during the flush. At 1:2.2 with rst_evt_n twice, the clk_link side cleared its pointers while the clk_evt side was open, and a link word from before the flush was read after it.
+     - serious
+     - third revision: a confirm level ends the reset handshake, a reset clears it, and the answering side stays blocked, taking no phase step, until it sees confirm without the request
+     - ``make crossing-check`` sweep_flush and random runs; ``make crossing-proof``
+   * - F9
+     - The derivation of the bound summed to 5B + 12T_R + 12T_O, over 26 at 1:1, and the path back from released applies only when the other clock is more than about 3 times slower.
+     - minor
+     - the derivation was written again for the third revision
+     - the third review recomputed it (at most 25.35 measured in its model against 26.5)
+   * - F10
+     - First revision: the clk_link side, answering a request while idle with its ports open, raised link_flush_active and stepped to blocked on one edge, while the link FIFO loaded a word on that edge, so the clk_evt side ended its flush with a word held on the link.
+     - serious
+     - the clk_link side steps from idle to blocked only once link_flush_active is already high
+     - ``make crossing-check`` (15 runs failed on the first revision)
+   * - F11
+     - A reset of the requesting side just after it sets confirm can be captured with the request low and confirm high, so the answering side stops answering early, and the text claimed it could not.
+     - minor
+     - the text states the case: the answering side can then clear but not release, because the reset side's phase stays blocked until it joins, and it answers the next request
+     - ``make crossing-proof``
+   * - F12
+     - A domain waiting in cleared can take the cleared phase that the other side published before its reset and open its ports for up to 2 cycles after that reset is asserted, and the text said that every phase acted on after a reset was published after both sides stood at blocked.
+     - minor
+     - the text allows it within the closing time of 4 ns and 4 cycles, and the transfers belong to the time before the flush
+     - no test: the crossing check holds each port to its own domain's reset and flush only

@@ -370,7 +370,7 @@ A reset sets its domain's phase to blocked, clears its request and confirm and d
      - deasserted
      - joins the phase handshake; confirm stays set until the next reset
 
-A domain that sees the other's request starts answering it and answers until it sees the other's confirm without the request. While it answers it closes its ports and steps its phase back to blocked, released going through idle and cleared going straight to blocked (the clk_link side takes its step from idle once its ports are closed and no word is presented), and takes no other step. Its acknowledge is a register that is asserted when it sees the request while it answers and its phase is blocked, and deasserted when it does not see the request. A domain that is reset while it answers stops answering, and answers again if it sees the request after its release.
+A domain that sees the other's request starts answering it and answers until it sees the other's confirm without the request. While it answers it closes its ports and steps its phase back to blocked, released going through idle and cleared going straight to blocked (the clk_link side takes its step from idle once its ports are closed and no word is presented), and takes no other phase step. Its own reset handshake goes on meanwhile. Its acknowledge is a register that is asserted when it sees the request while it answers and its phase is blocked, and deasserted when it does not see the request. A domain that is reset while it answers stops answering, and answers again if it sees the request after its release.
 
 A domain takes steps on the other's phase only while it has joined, does not answer, does not see the other's request and has its acknowledge deasserted. It then takes these steps, each on the value that its synchronizer gives:
 
@@ -393,11 +393,13 @@ A domain takes steps on the other's phase only while it has joined, does not ans
      - the other's phase is not 11
      - go to idle; the flush is pending if the other's blocked bit is 1, and the ports then stay closed
 
-A reset clears the request and confirm, so a request cut short by a second reset leaves the other side answering until it sees the confirm of a later handshake, and that confirm is set only after the last reset. An acknowledge that answered a request cut short by a reset can end the new request early, but the other side then goes on answering, blocked and with its phase at blocked, until it sees the new confirm. Every phase that either side takes a step on after a reset was therefore published after both sides stood at blocked, whatever the clock ratio and wherever the reset falls in the other side's handshake.
+A reset clears the request and confirm, so a request cut short by a second reset leaves the other side answering until it sees the confirm of a later handshake, and that confirm is set only after the last reset. An acknowledge that answered a request cut short by a reset can end the new request early, but the other side then goes on answering, blocked and with its phase at blocked, until it sees the new confirm. A reset asserted just after the requesting side sets confirm can be captured with the request already low and confirm still high, so that the other side stops answering early. It can then clear its pointers, but not release, because the reset side's phase stays blocked until that side has joined, and it answers the next request. Every phase that either side takes a step on, from the time it sees the other's request, was therefore published after both sides stood at blocked, whatever the clock ratio and wherever the reset falls in the other side's handshake.
 
-Before a domain sees the other's request it goes on taking steps on the other's phase, which the other's reset set to blocked, so it closes its ports at the latest 4 ns and 4 of its own cycles after the other reset is asserted (one cycle of that for a mixed capture, below).
+Before a domain sees the other's request it goes on taking steps on the other's phase, which the other's reset set to blocked, so it closes its ports at the latest 4 ns and 4 of its own cycles after the other reset is asserted (one cycle of that for a mixed capture, below). Within that time a domain that waits in cleared can still take the cleared phase that the other side published before its reset, and open its ports for up to 2 of its cycles. Transfers in that time belong to the time before the flush.
 
-A reset changes up to four published levels at once (from released, the phase moves from 01 to 10, and the request, confirm and acknowledge return to their reset values), so the other side can capture a mix of old and new bits for one cycle. Each step depends on one level, or in the released phase on both phase bits being 1, and a domain in reset is blocked with frozen pointers. A mixed value therefore leads to the step that the old or the new value would give, or to one more cycle of waiting. In clocked steps the two phase bits never change together, and the request, confirm and acknowledge are independent levels that may change in the same cycle.
+Each FIFO side publishes its pointer one cycle after it moves and not at all once its ports are closed, so a write cut short by a reset is never seen by the other side. The step to cleared sets the pointer, its Gray copy and the published copy to 0 on the same edge. No word is read from a FIFO or loaded onto the link on the edge at which the ports open.
+
+A reset changes up to four published levels at once (from released, the phase moves from 01 to 10, and the request, confirm and acknowledge return to their reset values), so the other side can capture a mix of old and new bits for one cycle. Each phase step depends on one level, or in the released phase on both phase bits being 1, and a domain in reset is blocked with frozen pointers. A mixed value therefore leads to the step that the old or the new value would give, or to one more cycle of waiting. In clocked steps the two phase bits never change together, and the request, confirm and acknowledge are independent levels that may change in the same cycle.
 
 The minimum length of rst_evt_n is 2 cycles of clk_evt and that of rst_link_n 2 cycles of clk_link. Neither depends on the other clock, which may be stopped during the reset but must run for the flush to end. The handshake holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1. The flush ends at most 28 cycles of the slower clock after the later release, counted from the rst_evt_n or rst_link_n pin (Specification, Resets). When rst_evt_n is asserted alone while a word is presented on the link, the flush waits until that word is transferred. No further word is presented once the flush has started, so the flush waits for one word at most. While link_evt_ready stays low the flush lasts as long as the stall, without a limit of its own, and it ends at most 28 cycles of the slower clock after the later of the release and the clk_link edge at which the held word is transferred. While the flush waits for the word, fe_busy is high and cmd_ready is low. No port accepts a transfer while the logic behind it is in reset or flushing: fe_busy is high and cmd_ready is low.
 
