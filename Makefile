@@ -11,6 +11,7 @@ all: lint bench
 -include flow/flow.mk
 -include reference/reference.mk
 -include tests/tests.mk
+-include tests/formal/formal.mk
 -include tests/gate/gate.mk
 -include flow/gds_checks.mk
 -include flow/handoff.mk

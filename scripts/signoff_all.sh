@@ -62,6 +62,11 @@ signoff run signoff/ceb.toml --out build/signoff/ceb -j "$signoff_threads" > "$o
 signoff_pid=$!
 signoff_start=$SECONDS
 
+# the proof of the flush handshake needs no layout and runs beside them as well
+make --no-print-directory crossing-proof CROSSING_PROOF_THREADS=3 > "$out/crossing_proof.log" 2>&1 &
+proof_pid=$!
+proof_start=$SECONDS
+
 # targets that the command doesn't measure
 step layout_targets make --no-print-directory flow-layout-check FLOW_FINAL="$results/6_final.odb"
 step clock_slew no_clock_path_slew_limit
@@ -74,13 +79,20 @@ step reset_xcheck make --no-print-directory reset-xcheck GATE_NETLIST="$results/
 
 # crossings and resets on the RTL
 step crossing_check make --no-print-directory crossing-check CHECK_THREADS=4
-step crossing_proof make --no-print-directory crossing-proof
 step xcheck make --no-print-directory xcheck
 
 # sky130 reference against the final IHP netlist
 step reference_synth make --no-print-directory reference-synth
 step reference_bench make --no-print-directory reference-bench IHP_NETLIST="$results/6_final.v"
 step reference_compare make --no-print-directory reference-compare IHP_NETLIST="$results/6_final.v"
+
+if wait "$proof_pid"; then
+  status=pass
+else
+  status=FAIL
+  failed=1
+fi
+printf '%-20s %6d s  %s\n' crossing_proof $((SECONDS - proof_start)) "$status" | tee -a "$out/summary.txt"
 
 if wait "$signoff_pid"; then
   status=pass

@@ -1,0 +1,74 @@
+# SymbiYosys proof of the flush handshake and both FIFOs across the clocks:
+#   make crossing-proof                            the five properties on rtl/
+#   make crossing-proof CROSSING_PROOF_RTL=DIR     on another RTL folder
+#   make crossing-proof-old                        the release 1.0 handshake, which must fail
+
+FORMAL_MK := $(lastword $(MAKEFILE_LIST))
+FORMAL_BUILD ?= build/formal
+CROSSING_PROOF_RTL ?= rtl
+CROSSING_PROOF_TASKS ?= stale order bound phase clear
+CROSSING_PROOF_THREADS ?= 4
+CROSSING_PROOF_TIMEOUT ?= 1800
+CROSSING_PROOF_BOUND ?= 28
+CROSSING_PROOF_OLD_COMMIT ?= 95a4fa8
+CROSSING_PROOF_OLD_EVT_PERIOD ?= 6
+CROSSING_PROOF_OLD_LINK_PERIOD ?= 4
+CROSSING_PROOF_SOURCES := ceb_pkg.sv ceb_sync_formal.sv ceb_reset_sync.sv ceb_flush_control.sv ceb_link_fifo.sv \
+	ceb_command_fifo.sv ceb_clock_gate.sv sg13g2_slgcp_1.v ceb_crossing_proof.sv
+
+.PHONY: crossing-proof crossing-proof-old crossing-proof-run
+
+# Each task is one property group (tests/formal/crossing.sby). A task
+# passes only on an unbounded PASS from abc pdr. A time-out, an error or a
+# missing status is a failure.
+crossing-proof:
+	@$(MAKE) -f $(FORMAL_MK) --no-print-directory crossing-proof-run \
+		CROSSING_PROOF_DIR=$(FORMAL_BUILD)/crossing CROSSING_PROOF_RUN_RTL=$(CROSSING_PROOF_RTL) \
+		CROSSING_PROOF_RUN_TASKS="$(CROSSING_PROOF_TASKS)" CROSSING_PROOF_EXPECT=PASS
+
+# The 1.0 handshake is taken from git into the build folder, next to the
+# other RTL files, and run at fixed clock periods of 6 and 4 solver steps
+# (ratio 1.5). The target succeeds when at least one property fails with a
+# counterexample trace.
+crossing-proof-old:
+	@rm -rf $(FORMAL_BUILD)/rtl_old
+	@mkdir -p $(FORMAL_BUILD)/rtl_old/ihp
+	@cp $(CROSSING_PROOF_RTL)/ceb_pkg.sv $(CROSSING_PROOF_RTL)/ceb_reset_sync.sv $(CROSSING_PROOF_RTL)/ceb_link_fifo.sv \
+		$(CROSSING_PROOF_RTL)/ceb_command_fifo.sv $(FORMAL_BUILD)/rtl_old/
+	@cp $(CROSSING_PROOF_RTL)/ihp/ceb_clock_gate.sv $(FORMAL_BUILD)/rtl_old/ihp/
+	@git show $(CROSSING_PROOF_OLD_COMMIT):rtl/ceb_flush_control.sv > $(FORMAL_BUILD)/rtl_old/ceb_flush_control.sv
+	@$(MAKE) -f $(FORMAL_MK) --no-print-directory crossing-proof-run \
+		CROSSING_PROOF_DIR=$(FORMAL_BUILD)/crossing_old CROSSING_PROOF_RUN_RTL=$(FORMAL_BUILD)/rtl_old \
+		CROSSING_PROOF_RUN_TASKS="old_stale old_order old_bound old_clear" CROSSING_PROOF_EXPECT=FAIL
+
+crossing-proof-run:
+	@rm -rf $(CROSSING_PROOF_DIR)
+	@mkdir -p $(CROSSING_PROOF_DIR)
+	@sed -e "s|@RTL@|$(abspath $(CROSSING_PROOF_RUN_RTL))|g; s|@ROOT@|$(CURDIR)|g; s|@BOUND@|$(CROSSING_PROOF_BOUND)|g" \
+		-e "s|@OLD_EVT_PERIOD@|$(CROSSING_PROOF_OLD_EVT_PERIOD)|g; s|@OLD_LINK_PERIOD@|$(CROSSING_PROOF_OLD_LINK_PERIOD)|g" \
+		-e "s|@SOURCES@|$(CROSSING_PROOF_SOURCES)|g" tests/formal/crossing.sby > $(CROSSING_PROOF_DIR)/crossing.sby
+	@echo "crossing-proof on $(CROSSING_PROOF_RUN_RTL), tasks $(CROSSING_PROOF_RUN_TASKS)"
+	@start=$$(date +%s); \
+	cd $(CROSSING_PROOF_DIR) && timeout $(CROSSING_PROOF_TIMEOUT) sby -j $(CROSSING_PROOF_THREADS) -f crossing.sby \
+		$(CROSSING_PROOF_RUN_TASKS) > sby.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	passed=0; failed=0; \
+	for task in $(CROSSING_PROOF_RUN_TASKS); do \
+		result=$$(cat crossing_$$task/status 2>/dev/null | cut -d' ' -f1); \
+		summary=$$(grep -h "summary: engine_0" crossing_$$task/logfile.txt 2>/dev/null | grep returned | sed 's/.*summary: //'); \
+		trace=$$(grep -h "counterexample trace:" crossing_$$task/logfile.txt 2>/dev/null | sed 's/.*trace: //'); \
+		printf '%-12s %-8s %s %s\n' $$task "$${result:-NONE}" "$$summary" "$$trace"; \
+		if [ "$$result" = PASS ]; then passed=$$((passed + 1)); fi; \
+		if [ "$$result" = FAIL ] && [ -n "$$trace" ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	tasks=$(words $(CROSSING_PROOF_RUN_TASKS)); \
+	if [ $$status -eq 124 ]; then note=", time-out after $(CROSSING_PROOF_TIMEOUT) s"; fi; \
+	if [ "$(CROSSING_PROOF_EXPECT)" = PASS ]; then \
+		if [ $$passed -eq $$tasks ]; then verdict=PASS; else verdict=FAIL; fi; \
+		echo "crossing-proof $$verdict, $$passed of $$tasks proven, $$seconds s$$note"; \
+	else \
+		if [ $$failed -gt 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+		echo "crossing-proof-old $$verdict, $$failed of $$tasks properties fail with a trace as expected, $$seconds s$$note"; \
+	fi; \
+	[ $$verdict = PASS ]

@@ -71,8 +71,11 @@ Required tools: the installed `signoff` command (the project's sign-off), Verila
 | `make scan-shift`, `make reset-xcheck` | scan shift through every chain, and the four-state reset simulation, on the final netlist |
 | `make gds-topmetal2`, `make gds-antenna` | no TopMetal2 and the TM2.bR spacing, and the stricter antenna deck, on the final GDS |
 | `make flow-layout-check` | outline, utilization, macros, keep-outs, pin sides and order, and the pin table on the final database |
-| `make flow-layout-picture`, `make flow-congestion-picture` | runs/layout.png and runs/congestion.png of the final layout |
-| `make crossing-check`, `make xcheck` | the flush and crossing check, and the four-state check of the RTL |
+| `make flow-layout-picture`, `make flow-congestion-picture`, `make flow-picture` | pictures of the final layout, its congestion map and the placement, drawn in build/flow/pictures |
+| `make runs-pictures` | copies those pictures into runs/ (no other target writes a committed file) |
+| `make crossing-check`, `make xcheck` | the flush and crossing check at 13 clock-period pairs from 1:4 to 4:1, and the four-state check of the RTL |
+| `make crossing-check-1.0` | the crossing check on the release 1.0 handshake at ratios 1.5 and 1.59, which must fail |
+| `make crossing-proof`, `make crossing-proof-old` | the SymbiYosys proof of the flush handshake and both FIFOs, and its run on the release 1.0 handshake |
 | `make reference-synth reference-bench reference-compare` | the sky130 reference, its bench run and the word-stream comparison |
 | `make handoff` | routed database, GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, pin table and the sky130 reference's netlist, excerpts and comparison in build/handoff/views, with a manifest; the LEF and Liberty views are read back into OpenROAD |
 | `make handoff-pin-doc` | the pin table of doc/integration.rst, from the hand-off views |
