@@ -162,3 +162,8 @@ The reset and flush handshake was reworked for release 1.1 so that it holds at a
      - minor
      - the text allows it within the closing time of 4 ns and 4 cycles, and the transfers belong to the time before the flush
      - no test: the crossing check holds each port to its own domain's reset and flush only
+   * - F13
+     - Found by the proof of the third revision, with both clocks at one period: clk_link stops during rst_evt_n and starts again 2 to 3 cycles after its release. Its synchronizer still holds the clk_evt acknowledge from before the reset, so the clk_link side sets confirm on it and joins. After a second reset, of clk_link with clk_evt stopped in the same way, the clk_evt side does the same, and it clears its pointers while the clk_link side is open. The interface had said that the other clock may stop during a reset.
+     - serious
+     - no RTL change: the interface and the integration notes require both clocks to run through either reset and until the flush ends, as release 1.0 did
+     - ``make crossing-proof-stop``, which keeps the case and must fail; ``make crossing-proof`` with free-running clocks

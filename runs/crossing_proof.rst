@@ -7,11 +7,20 @@ Yosys 0.69 (read_slang) and the abc pdr engine. The RTL files are read unchanged
 ``CROSSING_PROOF_RTL`` (default rtl). The harness is tests/formal/ceb_crossing_proof.sv, and
 tests/formal/ceb_sync_formal.sv takes the place of ceb_sync. The clock gates are the RTL's
 ceb_clock_gate with the behavioural model of sg13g2_slgcp_1 from tests/models, so the FIFO words are
-written through the latch-based gated clocks.
+written through the latch-based gated clocks. A task passes only on an unbounded PASS from pdr. A
+counterexample is written as a VCD by replaying the AIGER witness in Yosys ``sim`` (``vcd_sim on``),
+which takes under a second. The replay through aigsmt z3 of a trace of 118 steps had been stopped
+unfinished after 12 minutes.
 
-ceb_flush_control.sv changed twice while this record was made, and the proof was run on each revision
-that rtl/ held at the time. The results are given per revision below. The flush bound of the property is
-the one that the interface stated for the revision (``CROSSING_PROOF_BOUND``, now 28).
+On the handshake of 699192d (the current rtl) the proof is not complete. With both clocks free-running
+at fixed periods, the clear property (a pointer is cleared only while the other side is blocked) is
+proven at the period pairs 1:1, 1.5:1 and 1:4, and the phase property with free clocks. The stale, order
+and bound properties stayed undecided at fixed periods. ``make crossing-proof`` runs these tasks and
+fails on the undecided ones. With clocks whose period may change by a factor of 3 to 4 from one cycle to
+the next (``make crossing-proof-free``) stale, order, bound and clear fail, with traces that fit no
+fixed-period timing. With a clock stopped during the other domain's reset (``make crossing-proof-stop``)
+clear fails with a trace that fits clocks of 8.7 ns. The interface now requires both clocks to run
+through either reset (Design review, row F13).
 
 Model
 -----
@@ -24,187 +33,324 @@ Model
    * - Time
      - one solver step of a global formal clock; ``multiclock on``, so every RTL flop and latch is
        sampled by clk2fflogic
-   * - clk_evt, clk_link
-     - free inputs; at most 4 rising edges of one clock between two rising edges of the other, so the
-       ratio stays within 1:4 and 4:1 but may change from one period to the next; edges of both clocks
-       can fall in one step
+   * - Free clocks (tasks stale, order, bound, phase, clear)
+     - clk_evt and clk_link are free inputs with at most 4 rising edges of one between two rising edges
+       of the other, so every pair of fixed periods from 1:4 to 4:1 is included, and so are periods
+       that change from one cycle to the next within that ratio
+   * - Fixed clocks (tasks stop\_ and old\_)
+     - fixed periods in steps with a free phase: 4 and 4 for the stop\_ tasks, 6 (clk_evt) and 4
+       (clk_link) for the release 1.0 tasks. In the stop\_ tasks a clock may stop at either level while
+       the other domain's reset pin is asserted, and stay stopped until that domain's reset synchronizer
+       has released (``CLOCK_STOP=2``). ``CLOCK_STOP=1`` ends the stop at the pin's release
    * - rst_evt_n, rst_link_n
      - both asserted in the first step from an otherwise free state; later asserted at any step,
        independently, alone, together or overlapping; each held across at least 2 rising edges of its
-       own clock, with no condition on the other clock
+       own clock, counting an edge in the step of the assertion
    * - Synchronizer first stage
-     - each bit captures its old or its new value while a change of it is in flight, bit by bit; a
-       change launched by a source edge has arrived at the next source edge and at the second
-       destination edge at or after it; a change made by an asynchronous reset assertion has arrived at
-       the second source edge or the second destination edge after it; a change in the step of a
-       destination edge can be taken or not
+     - each bit takes the old or the new value only at an edge in the step of its change (free
+       clocks), or any value that it held within the last half of the shorter period (fixed clocks, 2
+       steps at periods of 4)
    * - FIFO words
-     - depths fixed by ceb_pkg (16 and 4), pointers and storage kept; the data is two tag bits, one
-       marking a word chosen freely by the solver and one marking every word written after it, all
-       other bits 0; no word carries a tag in the first step
+     - depths of ceb_pkg (16 and 4), pointers and storage kept; the data is two tag bits, one marking a
+       word chosen freely by the solver and one marking every word written after it, all other bits 0;
+       no word carries a tag in the first step
    * - Ports
      - write_valid, link_evt_ready, cmd_valid and read_ready free in every step; test_mode 0
    * - Start
      - every flop, pointer and FIFO word free in the first step, the harness counters at 0
 
-The crossing rules follow from the set_max_delay of half the shorter period on every pointer and
-flush-state path (Specification, Clocks). A destination edge within half the shorter period after a
-change can take either value, and every later edge takes the new one. An asynchronous reset can fall just
-before a source edge, so a change made by it is not known to have arrived at that edge.
+Every crossing is bounded at half the shorter period (Specification, Clocks), and no clock phase is
+shorter than that. An edge that still takes the old value of a bit therefore follows the change by less
+than the bound, and no edge of either clock falls between the two. With free clocks the change and the
+edge can always be placed in one step, which is the rule of the model.
+
+Harness changes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - Now, and why
+   * - Synchronizer first stage
+     - a change was in flight until the next source edge or the first destination edge after it, and a
+       change made by a reset until the second source edge
+     - only in the step of the change with free clocks, and within half the shorter period with fixed
+       clocks. The old rule let a value cross in up to a full period of either clock, more than the
+       bound. The earlier order counterexample of 699192d rests on it (below)
+   * - Flush bound (property 3)
+     - checked in every step
+     - not checked in the step that restarts the count. A reset asserted long after a flush made the
+       solver read the count of the idle time before it as a flush length (release 1.0 bound task, step
+       268, and the first bound counterexample of 699192d, step 179)
+   * - Reset length
+     - edges counted from the step after the assertion
+     - the edge in the step of the assertion counts too, as it falls inside the reset
+   * - Period counters
+     - 4 bits, so a period of 16 steps or more could not be met
+     - 6 bits
+   * - Clock stops, stop\_ tasks
+     - none
+     - added, as the interface lets the other clock stop during a reset
+   * - Phase candidates (property 4)
+     - oldest, sampled and newest value while in flight
+     - every value in the capture window, which at fixed periods can hold a clocked step and a reset
+   * - Trace replay
+     - aigsmt z3
+     - Yosys ``sim`` of the AIGER witness (``vcd_sim on``)
+
+tests/formal/trace_timing.py gives every edge and reset change of a trace a time in ps and asks z3
+whether the trace fits real clocks: periods of at least 8.7 and 8.0 ns, reset pins held for two
+periods of their own clock, and every old value taken less than 4.0 ns after its change. The clock
+model is free, free with a limit on how much a period may change (``--spread``), fixed, or fixed with
+stops. It finds no times for the order trace of the old model.
 
 Properties
 ----------
 
-Each property group is one task of tests/formal/crossing.sby and one abc pdr run. Every property is
-checked from the first step after the power-on reset.
-
 .. list-table::
    :header-rows: 1
 
-   * - Task
-     - Property
-   * - stale
-     - 1. No word written before a flush is read after it, in either FIFO. The chosen word is dead once
-       its reader starts a flush (flush_active rises or its reset is asserted) or its writer clears the
-       write pointer, from the step of its write on. A dead word must never be read. A link FIFO word
-       is read when it is loaded into the output register, a command word when read_valid and
-       read_ready meet.
-   * - order
-     - 2. Outside a flush no word is lost, repeated or reordered. While no reset is asserted and neither
+   * - Property
+     - Statement
+   * - stale (1)
+     - No word written before a flush is read after it, in either FIFO. The chosen word is dead once its
+       reader starts a flush (flush_active rises or its reset is asserted) or its writer clears the
+       write pointer, from the step of its write on. A link FIFO word is read when it is loaded into the
+       output register, a command word when read_valid and read_ready meet.
+   * - order (2)
+     - Outside a flush no word is lost, repeated or reordered. While no reset is asserted and neither
        side is in flush from the step before the chosen word's write until its read, the chosen word is
        read once, no later word is read before it and no earlier word after it.
-   * - bound
-     - 3 and 5 (no deadlock). While either side is in flush, at most 26 rounds have passed since the
-       later release of rst_evt_n or rst_link_n and since a word was last presented on the link. A
-       round ends at the first step by which both clocks have had an edge, so 26 rounds are at least
-       26 periods of the slower clock.
-   * - phase
-     - 4. At every edge at which a side reads the other's phase (it listens and sees no reset request),
-       its new {blocked, cleared, flush_active} is the step that the written handshake gives for one of
-       the phase values that the other side held while the captured value was in flight, or no step.
-   * - clear
-     - 5. A pointer clear happens only while the other side is blocked and in flush.
+   * - bound (3)
+     - While either side is in flush, at most 28 rounds have passed since the later release of
+       rst_evt_n or rst_link_n and since a word was last presented on the link. A round ends at the
+       first step by which both clocks have had an edge, so it is at least one period of the slower
+       clock.
+   * - phase (4)
+     - At every edge at which a side reads the other's phase (it listens and sees no reset request),
+       its new {blocked, cleared, flush_active} is the written step for one of the phases that the other
+       side held in the capture window, or no step.
+   * - clear (5)
+     - A pointer is cleared only while the other side is blocked and in flush.
 
-The synchronizer model also asserts in every step that each instance runs on the clock that the harness
-assigns to it.
+Results on 699192d
+------------------
 
-Results
--------
-
-Each task was run with ``make crossing-proof FORMAL_BUILD=/var/cache/ceb_formal`` and 1 to 3 tasks at a
-time. The times are SBY's elapsed clock time. The first column comes from earlier states of the harness,
-in which the stale task also counted the reader's own pointer clears, so it is given without times except
-for the bound.
+The run below is the earlier default of ``make crossing-proof`` (tasks stale, order, bound, phase, clear and
+stop_clear with free clocks, 6 threads), now ``make crossing-proof-free`` and ``make crossing-proof-stop``. On the harness before its last change (the phase candidates, which no other task reads) it
+ended with ``crossing-proof FAIL, 1 of 6 proven, 250 s``. On the final harness it was stopped after
+1082 s with every task done except bound, which pdr had not decided (frame 58 after 18 minutes). The
+other runs used the same harness with ``CROSSING_PROOF_TASKS``. Times are SBY's elapsed clock time.
 
 .. list-table::
    :header-rows: 1
 
    * - Task
-     - Request and acknowledge (working copy before 28b4302)
-     - Four-phase reset handshake (28b4302)
-     - Confirm level (699192d)
+     - Free clocks
+     - Fixed period 4 and 4, stops until the reset synchronizer releases
    * - stale
-     - FAIL
-     - FAIL, 47 s, step 72
-     - not started, run stopped after 16 min
+     - FAIL, step 84, 73 s
+     - undecided, stopped after 17 min
    * - order
-     - FAIL
-     - FAIL, 112 s, step 74
-     - FAIL from the engine after about 3.5 min; the z3 replay of the trace was stopped after 12 min
+     - FAIL, step 94, 135 s
+     - undecided, stopped after 14 min
    * - bound
-     - FAIL at 20 rounds, 1146 s, step 101
-     - undecided, stopped after about 8 min at PDR frame 54 (bound 26)
-     - not started, run stopped after 16 min
+     - FAIL, step 164, 198 s (alone); FAIL, step 146, 249 s (default run before the last change);
+       undecided after 18 min (default run, final harness)
+     - not run with the corrected bound check
    * - phase
-     - PASS
-     - PASS, 41 s
-     - PASS, 88 s
+     - PASS, 1 s
+     - PASS, 2 s
    * - clear
-     - FAIL
-     - FAIL, 50 s, step 52
-     - not started, run stopped after 16 min
+     - FAIL, step 74, 4 s
+     - FAIL, step 120, 30 s
 
-Tool lines of the 28b4302 runs::
+Tool lines of the default run on the final harness::
 
-  [crossing_stale] summary:   failed assertion ceb_crossing_proof._witness_.check_1407 at ceb_crossing_proof.sv:329.7-329.56 step 72
-  [crossing_order] summary:   failed assertion ceb_crossing_proof._witness_.check_1425 at ceb_crossing_proof.sv:344.7-344.61 step 74
+  [crossing_stale] summary:   failed assertion ceb_crossing_proof._witness_.check_1206 at ceb_crossing_proof.sv:354.7-354.52 step 84
+  [crossing_order] summary:   failed assertion ceb_crossing_proof._witness_.check_1232 at ceb_crossing_proof.sv:372.7-372.61 step 94
   [crossing_phase] summary: engine_0 (abc pdr) returned PASS
-  [crossing_clear] summary:   failed assertion ceb_crossing_proof._witness_.check_1415 at ceb_crossing_proof.sv:378.7-378.61 step 52
+  [crossing_clear] summary:   failed assertion ceb_crossing_proof._witness_.check_1222 at ceb_crossing_proof.sv:408.7-408.61 step 74
+  [crossing_stop_clear] summary:   failed assertion ceb_crossing_proof._witness_.check_1255 at ceb_crossing_proof.sv:408.7-408.61 step 120
 
-The handshake is not proven on any revision, so ``make crossing-proof`` reports FAIL. The counterexamples
-below are open faults of the design. No worst flush length was measured, because the bound task was
-either refuted or undecided.
+The bound trace of step 164 has no reset in its last 70 steps. Both sides keep stepping out of step through
+blocked, cleared and released, and one of them is always in flush. The phase task fails in 3 s on a copy
+of the RTL whose clk_evt side leaves cleared on the other's blocked bit instead of its cleared bit.
 
-Counterexamples
----------------
+trace_timing.py finds times for the free-clock counterexamples only when a period may change by a
+factor of 3 (order) or 4 (stale, clear) within the trace, and none at fixed periods. The
+stop_clear trace fits fixed periods of 8.7 ns for both clocks with the stops of its task, and does not
+fit when the stops end at the reset pin's release.
 
-The traces of 28b4302 share one cause. A side that has just joined, or that still listens, reads a phase
-of the other side while that side's new reset request is still in its synchronizer. It clears and moves
-on, then sees the request, steps back to blocked and flushes a second time. The other side meanwhile sees
-the cleared phase and releases, so one side runs a flush that the other has already left.
+With fixed periods in steps and ``CLOCK_STOP=1`` (stops end at the pin's release), clear passed at the
+period pairs 4:4, 4:5, 5:4, 4:6, 4:10 and 4:14 in 20 to 80 s. Those runs used the same-step synchronizer
+rule, which at fixed periods takes less than the bound, so they are not proofs. With the earlier
+synchronizer model, which takes more, clear passed at 4:16 with stops at the pin and at 2:6, 2:8 and
+4:16 without stops.
 
-clear (52 steps). rst_link_n is asserted once after the power-on reset. clk_evt joins and clears at its
-edge in step 42, in the cycle in which clk_link raises its request. clk_evt then sees the request, steps
-back from cleared to blocked, and clears its pointers again in step 52, after clk_link released in step
-51.
+Fixed periods without stops
+---------------------------
 
-stale (72 steps). After a reset of each domain, clk_link releases on the cleared phase of clk_evt (step
-59) and writes a command word (step 61). clk_evt has stepped back to blocked on a late request, so
-clk_link sees blocked again, restarts a flush and clears its write pointer in step 68. clk_evt releases
-in step 70 and reads the command word in step 72, although the write pointer that showed it was cleared
-four steps before.
+The tasks ``fixed_*`` run the free-clock harness with fixed periods in steps and no clock stops
+(``CLOCK_STOP=0``), so every first stage may take any value that a bit held within half the shorter
+period. ``make crossing-proof FORMAL_BUILD=build/mine/formal CROSSING_PROOF_THREADS=4
+CROSSING_PROOF_TASKS="fixed_clear_4_4 fixed_clear_6_4 fixed_clear_2_8 phase"`` on commit ef84b00's RTL::
 
-order (74 steps). Both sides leave the flush out of step as above. In the idle phase that follows, with
-no reset and no flush, clk_evt reads two command words where one was written and then reads a word that
-was written after the chosen word before the chosen word itself, so a command is lost outside a flush.
+  fixed_clear_4_4 PASS     engine_0 (abc pdr) returned PASS
+  fixed_clear_6_4 PASS     engine_0 (abc pdr) returned PASS
+  fixed_clear_2_8 PASS     engine_0 (abc pdr) returned PASS
+  phase        PASS     engine_0 (abc pdr) returned PASS
+  crossing-proof PASS, 4 of 4 proven, 296 s
 
-On the revision before 28b4302 a step check that also covered the request and the acknowledge failed in
-23 steps after the power-on reset alone. The request bit of the other side was taken new and its
-acknowledge bit old, so the side lowered its acknowledge while it kept its own request, a step that
-neither held value gives. The phase task in its present form checks the phase steps only.
+stale, order and bound were run at the pairs 4:4, 6:4 and 2:8 in one SBY run of 12 tasks on 5 threads
+(clear at each pair was proven in 1 to 2 minutes there). After 40 minutes pdr had reached frames 49 to
+107 on them without a result, and the run was stopped. A second run with the link FIFO cut to 4 words in a
+copy of ceb_pkg (stale and order at 4:4 and 6:4) reached frames 11 to 66 in 10 minutes without a result.
+These are undecided, so they fail.
+
+Mutants of the handshake
+------------------------
+
+Three mutants of ceb_flush_control survive the signoff command's bench on control logic: link_fifo_clear
+without the listening term, link_joined set in the step that lowers the request, and link_listening
+without the joined and answering terms. Copies of rtl/ with each of them passed nine runs of the crossing
+check (sweep_flush, random and sweep_both at 1:1, 1.5:1 and 1:4, skew at 1:1 and 2:1) and the clear
+property at fixed periods (4:4 and 6:4 for the first, and also 2:8 for the second; 4:4 and 6:4 for the
+third). A fourth, link_restarting never cleared, fails both the crossing check and the bench's reset tests
+in such a copy. Whether the three break stale or order was not decided.
+
+Counterexample of stop_clear
+----------------------------
+
+Levels are {blocked, cleared, request, confirm, acknowledge_n}. Both clocks run at 8.7 ns with their
+edges together (times from trace_timing.py, 0 at step 116). After the power-on reset the clk_link side
+raised its request (10101, step 30).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, time
+     - clk_evt side
+     - clk_link side
+   * - 38 to 42
+     - answers that request and raises its own (10101), then asserts its acknowledge (10100)
+     - 10101
+   * - 45 to 58
+     - rst_evt_n asserted at -156.6 ns for 17.4 ns; evt_reset_n releases at step 58
+     - clk_link stands still from step 46 to 61 and keeps 10100 in its synchronizer
+   * - 61, -121.8 ns
+     - 10001
+     - sets confirm on that acknowledge, which answered its request before the clk_evt reset, and
+       answers the pre-reset clk_evt request (10111)
+   * - 65 to 69
+     - sees the clk_link request at step 66
+     - lowers its request, asserts its acknowledge (10010), joins at step 69
+   * - 70, -104.4 ns
+     - raises a new request and answers (10101)
+     - rst_link_n asserted for 17.4 ns; link_reset_n releases at step 85
+   * - 70 to 87
+     - clk_evt stands still and keeps 10110 in its synchronizer (confirm and acknowledge from before the
+       clk_link reset)
+     - in reset
+   * - 88, -60.9 ns
+     - sets confirm on that acknowledge, which answered the pre-reset clk_evt request (10110)
+     - 10001
+   * - 92, -52.2 ns
+     - sees 10010, a confirm without request from before the reset: stops answering, lowers its request
+       (10011)
+     - sees the new clk_evt request at step 93
+   * - 96, -43.5 ns
+     - joins, sees blocked, clears its pointers; cleared (11011) at step 100
+     - answers the new request and raises its own (10101) at step 97
+   * - 101, -34.8 ns
+     - 11011
+     - sees the clk_evt acknowledge of step 88 still asserted (10010): sets confirm, stops answering on
+       the confirm without request (10111), lowers the request at step 105
+   * - 108, -17.4 ns
+     - sees the new clk_link request, steps back from cleared to blocked and answers (10011); acknowledge
+       asserted at step 112 (10010)
+     - 10011
+   * - 109, -17.4 ns
+     - 10011
+     - joins, sees the clk_evt phase of step 100 and clears its pointers; cleared (11011) at step 113
+   * - 116, 0 ns
+     - sees confirm without request, stops answering, sees the clk_link blocked phase from before step
+       113 and asserts evt_fifo_clear
+     - 11011
+   * - 117, 0 ns
+     - 10011
+     - releases (01011) on the clk_evt cleared phase of step 100 and opens its ports
+   * - 120, 8.7 ns
+     - clears the link FIFO write pointer and the command FIFO read pointer; property 5 fails. Both
+       resets are also asserted in this step, after the edge, and play no part
+     - released
+
+Each side completed its reset handshake on an acknowledge that the other side had given to a request
+from before a reset, and the answering side had already stopped answering on a confirm without request
+that was also published before that reset. The interface takes these two cases one at a time. The
+stopped clock keeps both stale levels in the synchronizer until the reset side runs again, so the
+answering side has left blocked by the time the stale acknowledge ends the new request. The clk_link side
+then releases on a cleared phase that the clk_evt side has withdrawn, and the clk_evt side clears its
+pointers under the open clk_link side. The RTL was not changed.
+
+Counterexamples of the earlier synchronizer model
+-------------------------------------------------
+
+With the earlier model, order failed at step 118 after 214 s. The replayed trace is the pattern of
+28b4302: the clk_evt side releases on a cleared phase that the clk_link side leaves one edge later, and
+the clk_link side later releases on a stale phase with a stale write pointer and loads a word past the
+write pointer. Its steps 95 to 97 need the clk_evt cleared bit, changed at the clk_evt edge of step 95,
+to reach clk_link late at step 96, and the clk_link cleared bit, changed at step 96, to reach clk_evt
+late at step 97. With both crossings under 4.0 ns the clk_evt edges of steps 95 and 97 would be less
+than 8.0 ns apart, under the 8.7 ns period, and trace_timing.py finds no times for the trace. The model
+change above removes it. In the same model stale failed at step 202 and clear at step 91. The
+counterexamples that the earlier record gave for 28b4302 (stale, order and clear) also came from that
+model and were not rerun.
 
 Release 1.0 handshake
 ---------------------
 
 ``make crossing-proof-old`` copies the RTL folder with ceb_flush_control.sv from commit 95a4fa8 (the
 fixed 3-cycle settle after reset, no request or acknowledge) into the build folder and runs the stale,
-order, bound and clear tasks with ``-D CEB_FORMAL_NO_RESET_HANDSHAKE``, which leaves out the phase task
-because it reads the request signals. The clocks have fixed periods of 6 solver steps for clk_evt and 4
-for clk_link (ratio 1.5) with a free phase. The target passes when at least one task fails with a trace.
+order, bound and clear tasks with ``-D CEB_FORMAL_NO_RESET_HANDSHAKE`` at fixed periods of 6 (clk_evt)
+and 4 (clk_link) steps, ratio 1.5, with a capture window of 2 steps. The target passes when at least one
+task fails with a trace.
 
 .. list-table::
    :header-rows: 1
 
    * - Task
      - Periods 6 and 4
-     - Periods 3 and 2
    * - stale
-     - undecided, stopped after 20 min at PDR frame 57
-     - undecided, stopped after 15 min at PDR frame 54
+     - undecided, time-out after 960 s
    * - order
-     - undecided, stopped after 20 min
-     - not run
+     - undecided, time-out after 960 s
    * - bound
-     - stopped after 338 s to free a thread, no result
-     - not run
+     - FAIL at step 268 after 626 s, from the bound check that the harness no longer has; with the
+       corrected check undecided, stopped after 10 min
    * - clear
-     - PASS, 369 s
-     - PASS, 6 s
+     - PASS, 21 s
 
-No counterexample on the 1.0 handshake has been shown yet, so the check that the proof fails on a bad
-handshake is still open.
+The known failing case of the simulation check (rst_link_n alone while the clk_evt side finishes a
+flush, and the clk_evt side answers the old phase after the 3 settle cycles of the clk_link side) was
+not reached. No counterexample on the 1.0 handshake has been shown with this harness, so
+``make crossing-proof-old`` ends in FAIL and the check that the proof fails on a bad handshake is still
+open.
 
 Left out
 --------
 
-- The ratio may change from one period to the next within 1:4 and 4:1, which is wider than two fixed
-  clocks. The counterexamples were not rerun at fixed periods.
-- A reset held across 2 edges of its own clock can be shorter than 2 full periods.
-- A clock stopped during the other domain's reset is not modelled.
+- The free clock model includes period changes that the interface does not state. The counterexamples
+  that need them are marked as such above.
+- The stop\_ tasks run one period pair (4 and 4 steps). Other pairs with stops were not run. There,
+  stale and order stayed undecided and bound was not run to the end.
+- At fixed periods a step is a quarter of the shorter period, so edges fall on a coarse grid.
+- A reset held across 2 edges of its own clock can be shorter than 2 full periods. trace_timing.py
+  checks the length of every reset in a counterexample.
 - The FIFO word paths to the reading clock have no delay; only the pointer and flush-state crossings are
   modelled with a delay.
-- No word is presented on the link by the harness beyond what the link FIFO loads, and the stall is
-  free, so the bound counts from the last cycle with a word presented.
 - The phase task checks the phase steps only. The request, acknowledge and confirm steps of the reset
   handshake have no step check of their own.
 - Starts in which only one domain is reset first, with the other domain's flush state still free, are

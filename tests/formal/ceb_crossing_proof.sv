@@ -8,7 +8,9 @@ module ceb_crossing_proof
   parameter int LINK_PERIOD = 0,
   parameter int RESET_EDGES = 2,
   parameter int RESET_MODE = 2,
-  parameter bit CLOCK_STOP = 0
+  parameter int CLOCK_STOP = 0,
+  parameter int CROSSING_STEPS = (EVT_PERIOD == 0 || LINK_PERIOD == 0) ? 1
+                                 : (EVT_PERIOD < LINK_PERIOD ? EVT_PERIOD : LINK_PERIOD) / 2
 ) (
   input logic        formal_clock,
   input logic        clk_evt,
@@ -28,6 +30,10 @@ module ceb_crossing_proof
 
   // formal_clock only names the solver step. every flop clocked by it is
   // turned into a plain step register before clk2fflogic runs.
+
+  // synchronized resets
+  logic evt_reset_n;
+  logic link_reset_n;
 
   // clock edges
   logic evt_clock_previous = 1'b0;
@@ -60,8 +66,10 @@ module ceb_crossing_proof
   end
 
   // fixed periods in solver steps, with a free phase, where set
-  // with CLOCK_STOP a clock may stop at any level while the other domain's
-  // reset is asserted, as the interface allows, and resumes where it stopped
+  // with CLOCK_STOP 1 a clock may stop at any level while the other domain's
+  // reset pin is asserted, as the interface allows, and resumes where it
+  // stopped. CLOCK_STOP 2 also lets it stay stopped until that domain's
+  // reset synchronizer has released.
   logic [5:0] evt_period_step;
   logic [5:0] link_period_step;
 
@@ -70,10 +78,10 @@ module ceb_crossing_proof
       assume (!evt_clock_stop && !link_clock_stop);
     end else begin
       if (evt_clock_stop) begin
-        assume (!rst_link_n);
+        assume (!rst_link_n || (CLOCK_STOP == 2 && !link_reset_n));
       end
       if (link_clock_stop) begin
-        assume (!rst_evt_n);
+        assume (!rst_evt_n || (CLOCK_STOP == 2 && !evt_reset_n));
       end
     end
     if (EVT_PERIOD != 0) begin
@@ -107,9 +115,6 @@ module ceb_crossing_proof
   end
 
   // design under proof
-  logic evt_reset_n;
-  logic link_reset_n;
-
   ceb_reset_sync u_evt_reset_sync (
     .clk         (clk_evt),
     .reset_in_n  (rst_evt_n),
@@ -202,6 +207,12 @@ module ceb_crossing_proof
   defparam u_command_fifo.u_read_pointer_sync.CHOICE_OFFSET = 20;
   defparam u_command_fifo.u_write_pointer_sync.DESTINATION_LINK = 1'b0;
   defparam u_command_fifo.u_write_pointer_sync.CHOICE_OFFSET = 25;
+  defparam u_flush_control.u_link_phase_sync.CROSSING_STEPS = CROSSING_STEPS;
+  defparam u_flush_control.u_evt_phase_sync.CROSSING_STEPS = CROSSING_STEPS;
+  defparam u_link_fifo.u_read_pointer_sync.CROSSING_STEPS = CROSSING_STEPS;
+  defparam u_link_fifo.u_write_pointer_sync.CROSSING_STEPS = CROSSING_STEPS;
+  defparam u_command_fifo.u_read_pointer_sync.CROSSING_STEPS = CROSSING_STEPS;
+  defparam u_command_fifo.u_write_pointer_sync.CROSSING_STEPS = CROSSING_STEPS;
 
   // both resets seen
   logic evt_reset_seen = 1'b0;
@@ -380,8 +391,10 @@ module ceb_crossing_proof
                           || link_evt_valid || link_valid_previous;
   assign round_done = (evt_ticked || evt_edge) && (link_ticked || link_edge);
 
+  // not checked in a step that restarts the count, because the count read
+  // there still belongs to the time before a new reset
   always_comb begin
-    if (CHECKS[2] && armed && flushing) begin
+    if (CHECKS[2] && armed && flushing && !flush_count_hold) begin
       assert (flush_rounds <= 6'(FLUSH_BOUND));
     end
   end
@@ -443,35 +456,44 @@ module ceb_crossing_proof
   logic [2:0] link_state;
   logic evt_reading;
   logic link_reading;
-  logic [3:0] link_phase_candidates;
-  logic [3:0] evt_phase_candidates;
+  localparam int CANDIDATE_BITS = 2 * (CROSSING_STEPS + 1);
+
+  logic [CANDIDATE_BITS-1:0] link_phase_candidates;
+  logic [CANDIDATE_BITS-1:0] evt_phase_candidates;
   logic [2:0] evt_state_previous = '0;
   logic [2:0] link_state_previous = '0;
   logic evt_reading_previous = 1'b0;
   logic link_reading_previous = 1'b0;
-  logic [3:0] link_phase_candidates_previous = '0;
-  logic [3:0] evt_phase_candidates_previous = '0;
+  logic [CANDIDATE_BITS-1:0] link_phase_candidates_previous = '0;
+  logic [CANDIDATE_BITS-1:0] evt_phase_candidates_previous = '0;
   logic link_output_idle_previous = 1'b0;
 
   assign evt_state = {u_flush_control.evt_blocked, u_flush_control.evt_cleared, evt_flush_active};
   assign link_state = {u_flush_control.link_blocked, u_flush_control.link_cleared, link_flush_active};
   assign evt_reading = evt_reset_n && u_flush_control.evt_listening && !u_flush_control.link_request_seen;
   assign link_reading = link_reset_n && u_flush_control.link_listening && !u_flush_control.evt_request_seen;
-  assign link_phase_candidates = {u_flush_control.u_link_phase_sync.held_phase_oldest,
-                                  u_flush_control.u_link_phase_sync.held_phase_newest};
-  assign evt_phase_candidates = {u_flush_control.u_evt_phase_sync.held_phase_oldest,
-                                 u_flush_control.u_evt_phase_sync.held_phase_newest};
+  assign link_phase_candidates = u_flush_control.u_link_phase_sync.held_phases;
+  assign evt_phase_candidates = u_flush_control.u_evt_phase_sync.held_phases;
+
+  logic evt_step_held;
+  logic link_step_held;
+
+  always_comb begin
+    evt_step_held = evt_state == evt_state_previous;
+    link_step_held = link_state == link_state_previous;
+    for (int k = 0; k <= CROSSING_STEPS; k++) begin
+      evt_step_held |= evt_state == phase_step(evt_state_previous, link_phase_candidates_previous[2*k +: 2], 1'b0, 1'b0);
+      link_step_held |= link_state == phase_step(link_state_previous, evt_phase_candidates_previous[2*k +: 2], 1'b1,
+                                                 link_output_idle_previous);
+    end
+  end
 
   always_comb begin
     if (CHECKS[3] && armed && evt_edge && evt_reading_previous && evt_reset_n) begin
-      assert (evt_state == evt_state_previous
-              || evt_state == phase_step(evt_state_previous, link_phase_candidates_previous[3:2], 1'b0, 1'b0)
-              || evt_state == phase_step(evt_state_previous, link_phase_candidates_previous[1:0], 1'b0, 1'b0));
+      assert (evt_step_held);
     end
     if (CHECKS[3] && armed && link_edge && link_reading_previous && link_reset_n) begin
-      assert (link_state == link_state_previous
-              || link_state == phase_step(link_state_previous, evt_phase_candidates_previous[3:2], 1'b1, link_output_idle_previous)
-              || link_state == phase_step(link_state_previous, evt_phase_candidates_previous[1:0], 1'b1, link_output_idle_previous));
+      assert (link_step_held);
     end
   end
 

@@ -1,30 +1,52 @@
 # SymbiYosys proof of the flush handshake and both FIFOs across the clocks:
-#   make crossing-proof                            the five properties on rtl/
+#   make crossing-proof                            clear at fixed period pairs 1:1, 1.5:1 and 1:4, stale,
+#                                                  order and bound at 1:1, and phase with free clocks
 #   make crossing-proof CROSSING_PROOF_RTL=DIR     on another RTL folder
+#   make crossing-proof CROSSING_PROOF_TASKS=...   other tasks of tests/formal/crossing.sby
+#   make crossing-proof-free                       stale, order, bound and clear with free clocks
+#   make crossing-proof-stop                       clear with a clock stopped during the other reset, which must fail
 #   make crossing-proof-old                        the release 1.0 handshake, which must fail
 
 FORMAL_MK := $(lastword $(MAKEFILE_LIST))
 FORMAL_BUILD ?= build/formal
 CROSSING_PROOF_RTL ?= rtl
-CROSSING_PROOF_TASKS ?= stale order bound phase clear
-CROSSING_PROOF_THREADS ?= 4
+CROSSING_PROOF_TASKS ?= fixed_clear_4_4 fixed_clear_6_4 fixed_clear_2_8 fixed_stale_4_4 fixed_order_4_4 fixed_bound_4_4 phase
+CROSSING_PROOF_THREADS ?= 6
 CROSSING_PROOF_TIMEOUT ?= 1800
 CROSSING_PROOF_BOUND ?= 28
 CROSSING_PROOF_OLD_COMMIT ?= 95a4fa8
 CROSSING_PROOF_OLD_EVT_PERIOD ?= 6
 CROSSING_PROOF_OLD_LINK_PERIOD ?= 4
+CROSSING_PROOF_STOP ?= -G EVT_PERIOD=4 -G LINK_PERIOD=4 -G CLOCK_STOP=2
 CROSSING_PROOF_SOURCES := ceb_pkg.sv ceb_sync_formal.sv ceb_reset_sync.sv ceb_flush_control.sv ceb_link_fifo.sv \
 	ceb_command_fifo.sv ceb_clock_gate.sv sg13g2_slgcp_1.v ceb_crossing_proof.sv
 
-.PHONY: crossing-proof crossing-proof-old crossing-proof-run
+.PHONY: crossing-proof crossing-proof-free crossing-proof-stop crossing-proof-old crossing-proof-run
 
 # Each task is one property group (tests/formal/crossing.sby). A task
 # passes only on an unbounded PASS from abc pdr. A time-out, an error or a
-# missing status is a failure.
+# missing status is a failure. The stop_ tasks run both clocks at a period
+# of 4 steps, and each clock may stop while the other domain is in reset,
+# until its reset synchronizer releases.
 crossing-proof:
 	@$(MAKE) -f $(FORMAL_MK) --no-print-directory crossing-proof-run \
 		CROSSING_PROOF_DIR=$(FORMAL_BUILD)/crossing CROSSING_PROOF_RUN_RTL=$(CROSSING_PROOF_RTL) \
 		CROSSING_PROOF_RUN_TASKS="$(CROSSING_PROOF_TASKS)" CROSSING_PROOF_EXPECT=PASS
+
+# Free clocks: periods may change from one cycle to the next within the
+# ratio. The counterexamples found there need a period to change by a
+# factor of 3 to 4 within a trace, which free-running clocks do not do.
+crossing-proof-free:
+	@$(MAKE) -f $(FORMAL_MK) --no-print-directory crossing-proof-run \
+		CROSSING_PROOF_DIR=$(FORMAL_BUILD)/crossing_free CROSSING_PROOF_RUN_RTL=$(CROSSING_PROOF_RTL) \
+		CROSSING_PROOF_RUN_TASKS="stale order bound clear" CROSSING_PROOF_EXPECT=PASS
+
+# A clock stopped during the other domain's reset, which the interface
+# forbids; the target succeeds when clear fails with a trace.
+crossing-proof-stop:
+	@$(MAKE) -f $(FORMAL_MK) --no-print-directory crossing-proof-run \
+		CROSSING_PROOF_DIR=$(FORMAL_BUILD)/crossing_stop CROSSING_PROOF_RUN_RTL=$(CROSSING_PROOF_RTL) \
+		CROSSING_PROOF_RUN_TASKS="stop_clear" CROSSING_PROOF_EXPECT=FAIL
 
 # The 1.0 handshake is taken from git into the build folder, next to the
 # other RTL files, and run at fixed clock periods of 6 and 4 solver steps
@@ -46,7 +68,7 @@ crossing-proof-run:
 	@mkdir -p $(CROSSING_PROOF_DIR)
 	@sed -e "s|@RTL@|$(abspath $(CROSSING_PROOF_RUN_RTL))|g; s|@ROOT@|$(CURDIR)|g; s|@BOUND@|$(CROSSING_PROOF_BOUND)|g" \
 		-e "s|@OLD_EVT_PERIOD@|$(CROSSING_PROOF_OLD_EVT_PERIOD)|g; s|@OLD_LINK_PERIOD@|$(CROSSING_PROOF_OLD_LINK_PERIOD)|g" \
-		-e "s|@SOURCES@|$(CROSSING_PROOF_SOURCES)|g" tests/formal/crossing.sby > $(CROSSING_PROOF_DIR)/crossing.sby
+		-e "s|@STOP@|$(CROSSING_PROOF_STOP)|g; s|@SOURCES@|$(CROSSING_PROOF_SOURCES)|g" tests/formal/crossing.sby > $(CROSSING_PROOF_DIR)/crossing.sby
 	@echo "crossing-proof on $(CROSSING_PROOF_RUN_RTL), tasks $(CROSSING_PROOF_RUN_TASKS)"
 	@start=$$(date +%s); \
 	cd $(CROSSING_PROOF_DIR) && timeout $(CROSSING_PROOF_TIMEOUT) sby -j $(CROSSING_PROOF_THREADS) -f crossing.sby \
@@ -69,6 +91,6 @@ crossing-proof-run:
 		echo "crossing-proof $$verdict, $$passed of $$tasks proven, $$seconds s$$note"; \
 	else \
 		if [ $$failed -gt 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
-		echo "crossing-proof-old $$verdict, $$failed of $$tasks properties fail with a trace as expected, $$seconds s$$note"; \
+		echo "crossing-proof $$verdict, $$failed of $$tasks properties fail with a trace as expected, $$seconds s$$note"; \
 	fi; \
 	[ $$verdict = PASS ]

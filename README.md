@@ -46,10 +46,10 @@ Release 1.0 closes the block: the specification and interface, the reference mod
 ## Known weaknesses
 
 - Setup at the slow corner passes by 0.019 ns. The worst path (candidate queue head to ingress busy in channel 6) runs through a nand4_1 and an o21ai_1 that each drive a long wire of 66 to 86 fF for about 1.1 ns. The library has no stronger size of either, and the ECO leaves them as they are. Hold passes by 0.050 ns at the fast corner.
-- The flush handshake relies on the slower clock's period being at most 1.33 times the faster one's. At a ratio of 1.59 with late synchronizer phase bits, `make crossing-check` run at those periods accepts a stale command word after `rst_link_n` (runs/crossing_check.rst). The specified clocks give a ratio of 1.09.
-- When a flush phase's domain is reset just after a clocked step, the phase can change twice within about 1 ns, and the other side can take "cleared" for one sample. The crossing check leaves changes less than a clock period apart out of its out-of-step check, and its word checks pass with them (runs/crossing_check.rst). It is not shown to be harmless.
+- The proof of the flush handshake is not complete (runs/crossing_proof.rst). Pointer clears only while the other side is blocked (property clear) and the phase steps are proven with abc pdr, clear at fixed period pairs of 1:1, 1.5:1 and 1:4. No stale word, no lost or reordered word, and the flush bound (stale, order, bound) stayed undecided at fixed periods. With clocks whose period may change by a factor of 3 to 4 from one cycle to the next, pdr finds counterexamples for them, which no fixed-period timing fits. `make crossing-proof` therefore fails, and the handshake rests on three reviews, `make crossing-check` (108 runs from 1:4 to 4:1) and the bench for those properties.
+- Both clocks must run through either reset and until the flush ends. With a clock stopped during the other domain's reset, the proof finds a pointer clear while the other side is open (`make crossing-proof-stop`, Design review row F13).
+- A reset moves a phase from released (01) to blocked (10) in one step, so the other side can capture a mix for one cycle. The receiving steps take it as the old or the new value or wait one more cycle (Interface, Resets and flushes). The crossing check counts such captures (reset_mixes) and accepts them only across a reset, and the proof lets each first stage take either value of a changing bit.
 - Three mutants survive the signoff command's bench: an event-queue index bit that no input reaches at depth 2, a repeated FIFO clear that changes no register, and the timebase bit 23. test=timebase catches the last one in `make bench` (2^23 idle cycles, 97 s), but the signoff command's twelve bench runs must fit 40 s, so it is not among them.
-- test=restart does not catch an RTL copy whose pending start waits only for the back end to be idle and not for the matcher.
 - The flow's own timing reports read the technology LEF's via resistances and were 0.5 ns more hopeful than the signoff command at the slow corner (runs/route_5.rst), so repair is done on the signoff command's parasitics.
 - The ECO's session reads new and changed nets on placement estimates, which were 0.18 ns more hopeful than the extracted wires in one round (+0.111 ns in the session, -0.069 ns at sign-off). It therefore repairs to a 0.3 ns margin and chooses drivers at limits 5% tighter. A round after the first cannot insert buffers (RSZ-0074 on the first round's reroutes) and only sizes gates and swaps pins.
 - The routes beside the SRAM column are sensitive to the vertical tracks left to global routing. With Metal2 at 0.65 and Metal4 at 0.15 a route missed setup by 4.4 ns (runs/route_3.rst).
@@ -63,7 +63,7 @@ Required tools: the installed `signoff` command (the project's sign-off), Verila
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants under signoff, then the flow through global placement with its checks, early sign-off and the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants under signoff, the flow through global placement with its checks, early sign-off and the floorplan check, and the proven tasks of the handshake proof |
 | `make -f tb/tb.mk bench-all` | the bench at the default candidate depth (2) and at depths 2 and 6 |
 | `make flow-final` | the IHP flow to the routed database and GDS in build/flow |
 | `make flow-eco` | the post-route timing ECO, as the flow variant eco, on the signoff command's parasitics |
@@ -75,7 +75,8 @@ Required tools: the installed `signoff` command (the project's sign-off), Verila
 | `make runs-pictures` | copies those pictures into runs/ (no other target writes a committed file) |
 | `make crossing-check`, `make xcheck` | the flush and crossing check at 13 clock-period pairs from 1:4 to 4:1, and the four-state check of the RTL |
 | `make crossing-check-1.0` | the crossing check on the release 1.0 handshake at ratios 1.5 and 1.59, which must fail |
-| `make crossing-proof`, `make crossing-proof-old` | the SymbiYosys proof of the flush handshake and both FIFOs, and its run on the release 1.0 handshake |
+| `make crossing-proof` | the SymbiYosys proof of the flush handshake and both FIFOs at fixed clock periods (fails while stale, order and bound are undecided) |
+| `make crossing-proof-free`, `make crossing-proof-stop`, `make crossing-proof-old` | the proof with free clocks, with a clock stopped during the other reset (must fail), and on the release 1.0 handshake |
 | `make reference-synth reference-bench reference-compare` | the sky130 reference, its bench run and the word-stream comparison |
 | `make handoff` | routed database, GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, pin table and the sky130 reference's netlist, excerpts and comparison in build/handoff/views, with a manifest; the LEF and Liberty views are read back into OpenROAD |
 | `make handoff-pin-doc` | the pin table of doc/integration.rst, from the hand-off views |
