@@ -81,3 +81,53 @@ Not checked
 * The sky130 reference is a synthesized netlist that is never placed. Its SRAM has only a typical view, which also stands in at the slow corner, so every reference timing figure through an SRAM pin is an estimate, and the reference's timing is not a target.
 * The timing views are abstract models without on-chip variation derates, and their SPEF files come from the kit's one set of extraction rules.
 * The clock-ratio limit of the flush handshake is checked only by simulation at the periods that ``make crossing-check`` runs.
+
+After release 1.0
+-----------------
+
+The reset and flush handshake between clk_evt and clk_link was reworked so that it holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1, whatever the reset timing. These changes are not released. The first ``make signoff`` of the changed design (run release_1_1, commit ef84b00) did not sign off: hold at the fast corner, slew and capacitance on a few pins, clock slew at typical and the figure record failed, the sky130 reference bench failed test=history at 12.5 ns, and the proof of the handshake is incomplete (runs, Run release_1_1). Release 1.0 stays the delivered version, and it can be rebuilt from its commit.
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change
+   * - ceb_flush_control
+     - the fixed settle count after a reset is replaced by a reset handshake (request, confirm and active-low acknowledge) through the same synchronizers as the flush phase, now five bits each way; the answering side stays blocked until it sees the confirm (Interface, Resets and flushes)
+   * - crossing constraints and sign-off configuration
+     - the crossing bound of half the shorter period covers the new levels through the same synchronizer pins; the signoff configuration names the new registers as synchronized crossings
+   * - top-level testbench
+     - test=restart writes a start while the matcher still waits on a wide window with the back end empty; the flush-length check uses 28 cycles of the slower clock
+   * - crossing check
+     - 13 period pairs from 1:4 to 4:1 with sweeps of each reset, both, and a second reset across a flush; every capture checked bit by bit; ``make crossing-check-1.0`` keeps the record of the 1.0 fault
+   * - proof
+     - ``make crossing-proof`` (SymbiYosys, abc pdr) of the handshake and both FIFOs
+   * - build
+     - ``make signoff`` writes only under build/; ``make runs-pictures`` copies the pictures into runs/, and the own checks run beside the signoff command
+
+The changes that chip integration will see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - After the change
+   * - minimum length of rst_evt_n
+     - 2 clk_evt cycles
+     - 2 clk_evt cycles, no clk_link cycles
+   * - minimum length of rst_link_n
+     - 2 clk_link cycles
+     - 2 clk_link cycles, no clk_evt cycles
+   * - clock ratio for resets and flushes
+     - slower period at most 1.33 times the faster
+     - any ratio from 1:4 to 4:1, either clock at or below its specified frequency; both clocks running through either reset
+   * - flush length after the later release
+     - at most 12 cycles of the slower clock
+     - at most 28 cycles of the slower clock
+   * - ports, pins, outline and power grid
+     - as delivered
+     - unchanged
+
+Not checked for these changes: a signed-off layout, the netlist-level crossing of the new levels beyond the signoff command's structural check, and the stale, order and bound properties of the proof.

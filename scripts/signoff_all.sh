@@ -58,14 +58,23 @@ step layout_picture make --no-print-directory flow-layout-picture FLOW_FINAL="$r
 # the signoff command runs on most of the threads while the own checks, which need one or two
 # each, run beside it; its summary line is written once both are done
 signoff_threads=$(( threads > 4 ? threads - 2 : threads ))
-signoff run signoff/ceb.toml --out build/signoff/ceb -j "$signoff_threads" > "$out/signoff.log" 2>&1 &
+# each job beside the own checks writes its own run time, since it is waited for only at the end
+beside() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  echo $((SECONDS - start)) > "$out/$name.seconds"
+  return $status
+}
+
+beside signoff signoff run signoff/ceb.toml --out build/signoff/ceb -j "$signoff_threads" &
 signoff_pid=$!
-signoff_start=$SECONDS
 
 # the proof of the flush handshake needs no layout and runs beside them as well
-make --no-print-directory crossing-proof CROSSING_PROOF_THREADS=3 > "$out/crossing_proof.log" 2>&1 &
+beside crossing_proof make --no-print-directory crossing-proof CROSSING_PROOF_THREADS=3 &
 proof_pid=$!
-proof_start=$SECONDS
 
 # targets that the command doesn't measure
 step layout_targets make --no-print-directory flow-layout-check FLOW_FINAL="$results/6_final.odb"
@@ -92,7 +101,7 @@ else
   status=FAIL
   failed=1
 fi
-printf '%-20s %6d s  %s\n' crossing_proof $((SECONDS - proof_start)) "$status" | tee -a "$out/summary.txt"
+printf '%-20s %6d s  %s\n' crossing_proof "$(cat "$out/crossing_proof.seconds")" "$status" | tee -a "$out/summary.txt"
 
 if wait "$signoff_pid"; then
   status=pass
@@ -100,7 +109,7 @@ else
   status=FAIL
   failed=1
 fi
-printf '%-20s %6d s  %s\n' signoff $((SECONDS - signoff_start)) "$status" | tee -a "$out/summary.txt"
+printf '%-20s %6d s  %s\n' signoff "$(cat "$out/signoff.seconds")" "$status" | tee -a "$out/summary.txt"
 grep -h "^SIGNOFF" "$out/signoff.log" | tee -a "$out/summary.txt"
 
 # hand-off views
