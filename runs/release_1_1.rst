@@ -37,7 +37,9 @@ The script measured the two jobs that run beside the own checks up to the end of
 show 2177 s. The proof printed ``crossing-proof FAIL, 1 of 5 proven, 966 s``, and the signoff command
 took about 2,150 s. The script now writes each job's own time. ``signoff run signoff/ceb.toml
 --release`` and a ``--record`` run were started on the same results and stopped once the signoff step
-had failed, so neither finished, and runs/signoff.csv was not renewed.
+had failed, so neither finished, and runs/signoff.csv was not renewed. After the run the clone had no
+change against ef84b00, and the hand-off manifest reads ``built from commit
+ef84b0010df7bf7189af357c18c07713cc22525b`` with no note of uncommitted changes.
 
 Flow and ECO
 ------------
