@@ -128,8 +128,11 @@ The RTL fails it in the same way at 12.5 ns (``make -f tb/tb.mk run TEST=history
 and the same run passes at 8.70 ns, where the signoff command's bench and gate-level runs passed it. A
 copy of rtl/ with the flush control of release 1.0 passes it at 12.5 ns. The check that fails is the
 bench's own guard: a history read was sent while a hit could still be written to its address, with no
-snapshot to order the two, so the bench cannot name the expected word and fails. The longer flush after
-power-up moves the test's commands against its hits at this clock ratio. The design's answer was not
+snapshot to order the two, so the bench cannot name the expected word and fails. The read is in the part
+that reads channel 4 two records behind the generator while hits arrive there. Channel 4 had no hits
+before that part, so a read of address 0 can be sent while the first hit is still on its way to the
+buffer, and at 12.5 ns the command reaches the block in fewer clk_evt cycles than at 8.70 ns. The longer
+flush after power-up moved the test's commands against its hits, so the race now happens at seed 1. The design's answer was not
 judged, and the test was not changed in this run.
 The word-stream comparison of the sky130 and IHP netlists passed (``PASS 20791 words equal``, 0 words at
 a different time).
