@@ -62,6 +62,8 @@ module ceb_tb;
   localparam int FLUSH_EVENTS_MAX = 10;
   // words that a flush of the link FIFO may take with it, for WORDS
   localparam int FLUSH_WORDS_MAX = 48;
+  // command FIFO words, the only reason besides a reset or a flush for cmd_ready to fall
+  localparam int COMMAND_FIFO_WORDS = 4;
   // the command FIFO and the words in flight in front of a blocked read
   localparam int BLOCKED_COMMANDS_MIN = 4;
   localparam int BLOCKED_COMMANDS_MAX = 8;
@@ -249,6 +251,7 @@ module ceb_tb;
   int link_first_edge_check = 0;
   int link_request_edges = -1;
   int words_after_request = 0;
+  int words_since_open = -1;
   bit evt_request_pending = 0;
   bit evt_release_checked = 0;
   int evt_request_edges = -1;
@@ -610,6 +613,19 @@ module ceb_tb;
         end
       end
       if (link_evt_valid === 1'bx || cmd_ready === 1'bx) fail("link_evt_valid or cmd_ready unknown");
+
+      // after a flush cmd_ready rises once and falls again only on a full command FIFO or a new reset,
+      // and rst_evt_n may take REQUEST_LINK_EDGES to close the port
+      if (link_in_reset || link_reset_since_edge || (link_request_edges >= 0 && link_request_edges < REQUEST_LINK_EDGES)) begin
+        words_since_open = -1;
+      end else if (cmd_ready === 1'b1) begin
+        if (words_since_open < 0) words_since_open = 0;
+        if (cmd_valid) words_since_open++;
+      end else if (words_since_open >= 0 && words_since_open < COMMAND_FIFO_WORDS) begin
+        fail($sformatf("cmd_ready fell after %0d command words with no reset and no full command FIFO, so it rose before the flush ended",
+                       words_since_open));
+        words_since_open = COMMAND_FIFO_WORDS;
+      end
       if (prev_valid_pending && !link_reset_since_edge && !link_in_reset) begin
         if (link_evt_valid !== 1'b1) fail("link_evt_valid fell before its word was taken");
         else if (link_evt_data !== prev_data) fail("link_evt_data changed before its word was taken");
@@ -1089,6 +1105,13 @@ module ceb_tb;
         fail($sformatf("history read of channel %0d address %0d in cycle %0d returned %08h, expected %08h, taken in cycle %0d",
                        channel, address, read_cycle, word, record_of(newest), hit_cycle[newest] - gen_offset[g]));
     end
+  endfunction
+
+  // clk_evt edge that took the newest record at a buffer address, or -1
+  function automatic int taken_edge(int channel, int address);
+    for (int i = hit_cycle.size() - 1; i >= 0; i--)
+      if (hit_channel[i] == channel && hit_slot[i] == address) return hit_cycle[i];
+    return -1;
   endfunction
 
   function automatic void check_history(logic [63:0] word, readback_t e);
@@ -2240,8 +2263,13 @@ module ceb_tb;
     hit_rate[2] = 20000;
     hit_rate[4] = 6000;
     for (int i = 0; i < 60; i++) begin
+      int behind = (gen_slot[4] + 510) % 512;
       history_read(2, (gen_slot[2] + 500 + i) % 512);
-      history_read(4, (gen_slot[4] + 510) % 512);
+
+      // the record two behind may have been taken a cycle ago, and a read sent that soon cannot be
+      // placed against its write, so wait until the take is HISTORY_WRITE_DELAY edges old
+      while (evt_cycle - taken_edge(4, behind) < HISTORY_WRITE_DELAY) @(posedge clk_evt);
+      history_read(4, behind);
       wait_evt(5);
     end
     wait_commands(20000);
@@ -2413,7 +2441,7 @@ module ceb_tb;
           ready_mode = 0;
           wait_quiet(40, 20000);
           reset_with_access(0, 1, 0, 2, 0);
-          expect_busy_low(8'hFF, int'((FLUSH_LIMIT * evt_period + 3 * link_period) / evt_period) + 2);
+          expect_busy_low(8'hFF, int'((FLUSH_LIMIT * (evt_period > link_period ? evt_period : link_period) + 3 * link_period) / evt_period) + 2);
         end
       endcase
       resume_after_link_reset(previous);

@@ -287,6 +287,155 @@ module ceb_flush_tb;
     if (errors < 20) $display("ERROR %0t: %s", $time, message);
   endtask
 
+`ifndef CROSSING_SETTLE
+  // each side's published levels and pointer clear against the steps of the
+  // reset and phase handshake tables (Interface, Resets and flushes), taken
+  // on the other side's levels as its synchronizer gives them. joined and
+  // answering are kept here from those levels, not read from the design.
+  // a side is checked from its first reset on, and each edge checks the
+  // state that the edge before predicted unless a reset came in between.
+  int handshake_checks = 0;
+
+  typedef struct packed {
+    logic blocked;
+    logic cleared;
+    logic flush_active;
+    logic request;
+    logic confirm;
+    logic acknowledge_n;
+  } levels_t;
+
+  logic evt_model_valid = 0;
+  logic evt_expect_valid = 0;
+  logic evt_joined_model = 0;
+  logic evt_answering_model = 0;
+  levels_t evt_expected;
+  logic link_model_valid = 0;
+  logic link_expect_valid = 0;
+  logic link_joined_model = 0;
+  logic link_answering_model = 0;
+  levels_t link_expected;
+
+  task automatic handshake_step(input levels_t now, input logic [4:0] seen, input logic joined, input logic answering,
+                                input logic link_side, input logic output_idle, output levels_t next,
+                                output logic joined_next, output logic answering_next, output logic clear);
+    logic listening;
+    next = now;
+    listening = joined && !answering && !seen[2] && now.acknowledge_n;
+    clear = listening && now.blocked && !now.cleared && seen[4];
+
+    // reset handshake
+    joined_next = joined;
+    if (!joined) begin
+      if (!now.confirm) begin
+        if (!now.request) begin
+          if (seen[0]) next.request = 1;
+        end else if (!seen[0]) begin
+          next.confirm = 1;
+        end
+      end else if (now.request) begin
+        next.request = 0;
+      end else if (seen[0]) begin
+        joined_next = 1;
+      end
+    end
+
+    // answering the other side's reset
+    answering_next = seen[2] ? 1'b1 : seen[1] ? 1'b0 : answering;
+    next.acknowledge_n = !(seen[2] && answering && now.blocked && !now.cleared);
+
+    // phase
+    if (seen[2] || answering) begin
+      next.flush_active = 1;
+      if (now.cleared) next.cleared = 0;
+      else if (!link_side || (now.flush_active && output_idle)) next.blocked = 1;
+    end else if (listening) begin
+      case ({now.blocked, now.cleared})
+        2'b00: begin
+          if (link_side) begin
+            if (seen[4]) next.flush_active = 1;
+            if (now.flush_active && output_idle) next.blocked = 1;
+          end else if (now.flush_active || seen[4]) begin
+            next.blocked = 1;
+            next.flush_active = 1;
+          end
+        end
+        2'b10: if (seen[4]) next.cleared = 1;
+        2'b11: begin
+          if (seen[3]) begin
+            next.blocked = 0;
+            next.flush_active = 0;
+          end
+        end
+        default: begin
+          if (!(seen[4] && seen[3])) begin
+            next.cleared = 0;
+            next.flush_active = seen[4];
+          end
+        end
+      endcase
+    end
+  endtask
+
+  task automatic compare_levels(string side, levels_t actual, levels_t wanted);
+    handshake_checks++;
+    if (actual !== wanted)
+      fail($sformatf("%s side levels blocked %b cleared %b flush %b request %b confirm %b acknowledge_n %b, the handshake tables give %b %b %b %b %b %b",
+                     side, actual.blocked, actual.cleared, actual.flush_active, actual.request, actual.confirm, actual.acknowledge_n,
+                     wanted.blocked, wanted.cleared, wanted.flush_active, wanted.request, wanted.confirm,
+                     wanted.acknowledge_n));
+  endtask
+
+  always @(negedge evt_reset_n) evt_expect_valid = 0;
+  always @(negedge link_reset_n) link_expect_valid = 0;
+
+  always @(posedge clk_evt) begin
+    levels_t now;
+    logic joined_next;
+    logic answering_next;
+    logic clear;
+    now = '{u_flush_control.evt_blocked, u_flush_control.evt_cleared, u_flush_control.evt_flush_active,
+            u_flush_control.evt_reset_request, u_flush_control.evt_reset_confirm, u_flush_control.evt_reset_acknowledge_n};
+    if (!evt_reset_n) begin
+      evt_model_valid = 1;
+      evt_expect_valid = 0;
+      evt_joined_model = 0;
+      evt_answering_model = 0;
+    end else if (evt_model_valid) begin
+      if (evt_expect_valid) compare_levels("clk_evt", now, evt_expected);
+      handshake_step(now, u_flush_control.link_state_seen, evt_joined_model, evt_answering_model, 0, 1'b1,
+                     evt_expected, joined_next, answering_next, clear);
+      if (evt_fifo_clear !== clear) fail($sformatf("clk_evt pointer clear %b, the handshake tables give %b", evt_fifo_clear, clear));
+      evt_joined_model = joined_next;
+      evt_answering_model = answering_next;
+      evt_expect_valid = 1;
+    end
+  end
+
+  always @(posedge clk_link) begin
+    levels_t now;
+    logic joined_next;
+    logic answering_next;
+    logic clear;
+    now = '{u_flush_control.link_blocked, u_flush_control.link_cleared, u_flush_control.link_flush_active,
+            u_flush_control.link_reset_request, u_flush_control.link_reset_confirm, u_flush_control.link_reset_acknowledge_n};
+    if (!link_reset_n) begin
+      link_model_valid = 1;
+      link_expect_valid = 0;
+      link_joined_model = 0;
+      link_answering_model = 0;
+    end else if (link_model_valid) begin
+      if (link_expect_valid) compare_levels("clk_link", now, link_expected);
+      handshake_step(now, u_flush_control.evt_state_seen, link_joined_model, link_answering_model, 1,
+                     link_output_idle, link_expected, joined_next, answering_next, clear);
+      if (link_fifo_clear !== clear) fail($sformatf("clk_link pointer clear %b, the handshake tables give %b", link_fifo_clear, clear));
+      link_joined_model = joined_next;
+      link_answering_model = answering_next;
+      link_expect_valid = 1;
+    end
+  end
+`endif
+
   // every word carries its sequence number and its complement (link words
   // {seq, ~seq}, command words {seq[15:0], ~seq[15:0]}). the generation of
   // the writing side is recorded for each sequence number.
@@ -733,6 +882,11 @@ module ceb_flush_tb;
     if (u_flush_control.u_link_phase_sync.source_resets == 0 || u_flush_control.u_evt_phase_sync.source_resets == 0) begin
       fail("a flush-state synchronizer saw no reset of its sending domain");
     end
+
+`ifndef CROSSING_SETTLE
+    if (handshake_checks == 0) fail("no handshake level was checked");
+    $display("handshake checks %0d", handshake_checks);
+`endif
 
     // out-of-step captures count as errors
     out_of_step = u_link_fifo.u_read_pointer_sync.errors + u_link_fifo.u_write_pointer_sync.errors
