@@ -15,7 +15,8 @@ unfinished after 12 minutes.
 On the handshake of 699192d (the current rtl) the proof is not complete. With both clocks free-running
 at fixed periods, the clear property (a pointer is cleared only while the other side is blocked) is
 proven at the period pairs 1:1, 1.5:1 and 1:4, and the phase property with free clocks. The stale, order
-and bound properties stayed undecided at fixed periods. ``make crossing-proof`` runs these tasks and
+and bound properties stay undecided at fixed periods, also with the reductions below and 37 to 45
+minutes of pdr each. ``make crossing-proof`` runs these tasks on 3 threads, stops the run after 55 minutes (40 minutes in ``make signoff``, beside the signoff command) and
 fails on the undecided ones. With clocks whose period may change by a factor of 3 to 4 from one cycle to
 the next (``make crossing-proof-free``) stale, order, bound and clear fail, with traces that fit no
 fixed-period timing. With a clock stopped during the other domain's reset (``make crossing-proof-stop``)
@@ -54,6 +55,10 @@ Model
      - depths of ceb_pkg (16 and 4), pointers and storage kept; the data is two tag bits, one marking a
        word chosen freely by the solver and one marking every word written after it, all other bits 0;
        no word carries a tag in the first step
+   * - Cut points (tasks fixed_stale_4_4 and fixed_bound_4_4)
+     - Yosys ``cutpoint`` replaces a net of the flattened RTL by a value that is free in every step. In
+       fixed_stale_4_4 the full flag of both FIFOs is cut, in fixed_bound_4_4 the empty flag of the link
+       FIFO
    * - Ports
      - write_valid, link_evt_ready, cmd_valid and read_ready free in every step; test_mode 0
    * - Start
@@ -99,6 +104,14 @@ Harness changes
    * - Trace replay
      - aigsmt z3
      - Yosys ``sim`` of the AIGER witness (``vcd_sim on``)
+   * - Cut points, fixed_stale_4_4 and fixed_bound_4_4
+     - none
+     - full flags cut for stale and the link FIFO empty flag for bound, to make the models smaller (below)
+   * - Time limit
+     - 30 minutes for the whole SBY run on 6 threads
+     - 55 minutes on 3 threads (``CROSSING_PROOF_TIMEOUT``, ``CROSSING_PROOF_THREADS``), so the default
+       run ends within an hour beside other jobs. The short tasks come first, because SBY gives its
+       threads to the tasks in the order named, and a task without a status at the time-out fails
 
 tests/formal/trace_timing.py gives every edge and reset change of a trace a time in ps and asks z3
 whether the trace fits real clocks: periods of at least 8.7 and 8.0 ns, reset pins held for two
@@ -209,6 +222,116 @@ stale, order and bound were run at the pairs 4:4, 6:4 and 2:8 in one SBY run of 
 107 on them without a result, and the run was stopped. A second run with the link FIFO cut to 4 words in a
 copy of ceb_pkg (stale and order at 4:4 and 6:4) reached frames 11 to 66 in 10 minutes without a result.
 These are undecided, so they fail.
+
+Reductions for stale, order and bound
+-------------------------------------
+
+A cut point only adds behaviour, because the value that the RTL gives the net is one of the values that
+the solver may choose. A pass of the cut model therefore holds for the RTL, while a failure may be
+spurious and has to be checked on the uncut model. The full flag does not enter stale. A write into a
+full FIFO only overwrites a word that the reader has not yet taken, and the reader still stops at the
+write pointer that it sees, so a word read after a flush was written after that flush. With the flag
+cut, the write side's read-pointer synchronizer leaves the stale model (352 to 328 latches after ABC
+``scleanup``). Order depends on the flag and runs uncut. A load depends on the link FIFO only through
+its empty flag, and a load restarts the bound count while its word is presented, so with that flag cut
+the link FIFO pointers, storage and pointer synchronizers leave the bound model.
+
+The runs below were made at periods of 4 and 4 steps on at most 4 threads beside other jobs, with abc pdr
+as SBY calls it (``pdr -v -l``) unless stated. The runs on one FIFO used a copy of the harness that drops
+the other FIFO's assertions. For the command FIFO that copy also gives the flush control a free idle level
+in place of the link FIFO's output_idle, which again only adds behaviour. Every run was stopped by hand or
+by its time limit. Frames are pdr's last frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property and model
+     - Engine
+     - Time
+     - Result
+   * - stale, link FIFO
+     - pdr
+     - 6 min
+     - undecided, frame 59
+   * - stale, link FIFO, full cut
+     - pdr
+     - 23 min
+     - undecided, frame 86
+   * - stale, command FIFO, full cut, free idle
+     - pdr; ``pdr -t``; pdr after ``scorr; dc2; scorr``
+     - 6, 3.5 and 3.5 min
+     - undecided, frames 50, 76 and 56
+   * - stale, command FIFO, full cut, free idle
+     - bmc3
+     - 6 min
+     - no failure up to step 212, bounded only
+   * - stale and order, command FIFO, free idle
+     - pdr
+     - 10 min
+     - undecided, frame 61
+   * - order, link FIFO
+     - pdr
+     - 21 min
+     - undecided, frame 66
+   * - stale and order, free clocks with at most 1 edge of one clock between two of the other
+       (``RATIO_EDGES=1``)
+     - pdr
+     - 4 min each
+     - undecided, frames 30 and 34
+   * - stale, same clocks, full cut
+     - pdr
+     - 15 min
+     - undecided, frame 37
+   * - bound, empty cut
+     - pdr; ``pdr -n -c`` without ``-l``; ``pdr -l -n``; ``pdr -l -r``
+     - 19, 10, 10 and 20 min
+     - undecided, frames 97, 103, 98 and 95
+   * - bound, empty cut
+     - bmc3
+     - 16 min
+     - no failure up to step 400, bounded only
+
+``pdr -v -l -n -c`` (generalization with counterexamples to generalization) reported the bound with the
+empty cut as proved after 0.4 s. ABC's own ``inv_check`` rejects the invariant that it returned (1 of 88
+clauses is not inductive), while the invariant of a plain pdr proof of fixed_clear_2_8 passes the same
+check, so that result is not taken as a proof and no task uses these options. The same options find the
+failure of a bound of 3 rounds (step 27). Without ``-v`` the run ends on an assertion in ZPdr_ManDown of
+ABC.
+
+The task bound_ratio_1 runs the bound with the empty cut and free clocks that have at most 1 rising edge of
+one between two of the other (``RATIO_EDGES=1``), which holds for clocks of equal frequency at any phase.
+``make crossing-proof CROSSING_PROOF_TASKS=bound_ratio_1 CROSSING_PROOF_THREADS=1`` proves it with pdr in
+419 s, and ABC's ``inv_check`` accepts the invariant of a separate pdr proof of the same model (578 s).
+With ``CROSSING_PROOF_BOUND=20`` the same task fails at step 52 after 2 min 48 s, so the check
+does fail where the flush takes longer than the bound allows. That model takes a changing bit's old value
+only at an edge in the step of the change, while the 4:4 task keeps a capture window of 2 steps. Whether
+every 4:4 timing has a counterpart in it has not been shown, so fixed_bound_4_4 stays open. The task is
+not part of the default run.
+
+None of the other reductions decided stale, order or bound within the time of the runs. The pairs 6:4 and 2:8
+and the free-clock tasks were not run for these properties, because 4:4 stayed open. No counterexample
+was found, so there is no trace to report.
+
+``make crossing-proof`` with the cut points and a build folder outside the checkout, on 3 threads, was
+first run with an SBY ``timeout`` of 2700 s and phase named last. SBY counts that limit from the start of
+the whole run, and phase had not been given a thread when it expired, so phase failed without having
+run. The run was ended by hand after 2901 s, because SBY had not exited 3 minutes after the time-out::
+
+  fixed_clear_4_4 PASS     engine_0 (abc pdr) returned PASS
+  fixed_clear_6_4 PASS     engine_0 (abc pdr) returned PASS
+  fixed_clear_2_8 PASS     engine_0 (abc pdr) returned PASS
+  fixed_stale_4_4 TIMEOUT
+  fixed_order_4_4 TIMEOUT
+  fixed_bound_4_4 TIMEOUT
+  phase        TIMEOUT
+  crossing-proof FAIL, 3 of 7 proven, 2901 s
+
+The clear tasks took 6 s (2:8), 2 min 10 s (4:4) and 7 min 42 s (6:4). stale, order and bound ran for
+45, 43 and 37 minutes and ended at pdr frames 56, 68 and 99. The time limit is now the outer
+``timeout`` of the make target, with phase first. A run of that form with ``CROSSING_PROOF_TIMEOUT=200``
+gave phase, fixed_clear_4_4 and fixed_clear_2_8 PASS, the other four no status, and
+``crossing-proof FAIL, 3 of 7 proven, 200 s, time-out after 200 s``. The full default run of this form
+(55 minutes) has not been made.
 
 Mutants of the handshake
 ------------------------
@@ -358,3 +481,6 @@ Left out
 - The word left on the link output through rst_evt_n and the port closure during a flush are checked by
   the simulation bench only.
 - Loss of the last word before a long idle time is a liveness property and is not checked.
+- In fixed_stale_4_4 the full flags and in fixed_bound_4_4 the link FIFO empty flag are free in every
+  step (cut points). These tasks therefore do not check the full and empty logic themselves. Order and
+  clear run on the uncut FIFOs.

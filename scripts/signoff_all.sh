@@ -72,8 +72,9 @@ beside() {
 beside signoff signoff run signoff/ceb.toml --out build/signoff/ceb -j "$signoff_threads" &
 signoff_pid=$!
 
-# the proof of the flush handshake needs no layout and runs beside them as well
-beside crossing_proof make --no-print-directory crossing-proof CROSSING_PROOF_THREADS=3 &
+# the proof of the flush handshake needs no layout and runs beside them as well, for about as long
+# as the signoff command takes
+beside crossing_proof make --no-print-directory crossing-proof CROSSING_PROOF_THREADS=3 CROSSING_PROOF_TIMEOUT=2400 &
 proof_pid=$!
 
 # targets that the command doesn't measure

@@ -10,9 +10,9 @@
 FORMAL_MK := $(lastword $(MAKEFILE_LIST))
 FORMAL_BUILD ?= build/formal
 CROSSING_PROOF_RTL ?= rtl
-CROSSING_PROOF_TASKS ?= fixed_clear_4_4 fixed_clear_6_4 fixed_clear_2_8 fixed_stale_4_4 fixed_order_4_4 fixed_bound_4_4 phase
-CROSSING_PROOF_THREADS ?= 6
-CROSSING_PROOF_TIMEOUT ?= 1800
+CROSSING_PROOF_TASKS ?= phase fixed_clear_4_4 fixed_clear_6_4 fixed_clear_2_8 fixed_stale_4_4 fixed_order_4_4 fixed_bound_4_4
+CROSSING_PROOF_THREADS ?= 3
+CROSSING_PROOF_TIMEOUT ?= 3300
 CROSSING_PROOF_BOUND ?= 28
 CROSSING_PROOF_OLD_COMMIT ?= 95a4fa8
 CROSSING_PROOF_OLD_EVT_PERIOD ?= 6
@@ -25,9 +25,13 @@ CROSSING_PROOF_SOURCES := ceb_pkg.sv ceb_sync_formal.sv ceb_reset_sync.sv ceb_fl
 
 # Each task is one property group (tests/formal/crossing.sby). A task
 # passes only on an unbounded PASS from abc pdr. A time-out, an error or a
-# missing status is a failure. The stop_ tasks run both clocks at a period
-# of 4 steps, and each clock may stop while the other domain is in reset,
-# until its reset synchronizer releases.
+# missing status is a failure. The run is stopped after
+# CROSSING_PROOF_TIMEOUT seconds, so that the default run ends within an
+# hour on 3 threads. The short tasks come first because SBY hands out its
+# threads in task order, and a task still waiting at the time-out fails.
+# The stop_ tasks run both clocks at a period of 4 steps, and each clock
+# may stop while the other domain is in reset, until its reset
+# synchronizer releases.
 crossing-proof:
 	@$(MAKE) -f $(FORMAL_MK) --no-print-directory crossing-proof-run \
 		CROSSING_PROOF_DIR=$(FORMAL_BUILD)/crossing CROSSING_PROOF_RUN_RTL=$(CROSSING_PROOF_RTL) \
@@ -71,7 +75,7 @@ crossing-proof-run:
 		-e "s|@STOP@|$(CROSSING_PROOF_STOP)|g; s|@SOURCES@|$(CROSSING_PROOF_SOURCES)|g" tests/formal/crossing.sby > $(CROSSING_PROOF_DIR)/crossing.sby
 	@echo "crossing-proof on $(CROSSING_PROOF_RUN_RTL), tasks $(CROSSING_PROOF_RUN_TASKS)"
 	@start=$$(date +%s); \
-	cd $(CROSSING_PROOF_DIR) && timeout $(CROSSING_PROOF_TIMEOUT) sby -j $(CROSSING_PROOF_THREADS) -f crossing.sby \
+	cd $(CROSSING_PROOF_DIR) && timeout -k 60 $(CROSSING_PROOF_TIMEOUT) sby -j $(CROSSING_PROOF_THREADS) -f crossing.sby \
 		$(CROSSING_PROOF_RUN_TASKS) > sby.log 2>&1; \
 	status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
