@@ -9,10 +9,9 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 read_db $::env(CEB_ECO_ODB)
-read_sdc $::env(CEB_ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(CEB_FLOW_DIR)/eco_edits.tcl
 # placement estimates first, so that the resizer estimates every net that it creates or changes;
 # the extracted parasitics then replace the estimates on all nets that exist now, and nets that
 # the repair leaves alone keep them (without the estimates, new nets carried no wire at all)
@@ -26,6 +25,12 @@ proc read_extracted {} {
   }
 }
 read_extracted
+
+# port budgets count from this layout's mean clock arrival, as the signoff command's do, rather
+# than from the one that the written constraints kept from the clock tree step
+set ::clock_tree_built 1
+source $::env(CEB_FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 proc eco_slack {step} {
@@ -159,40 +164,56 @@ proc make_drivers_stronger {block round} {
     if {[llength $pin] == 0} {
       continue
     }
-    if {$check eq "capacitance"} {
+    if {$check eq "capacitance" && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       set master [get_property [get_cells -of_objects $pin] ref_name]
       if {![regexp {_(\d+)$} $master -> drive] || $value <= 0.95 * 0.3 * $drive} {
         continue
       }
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
-      dict set drivers [regsub {/[^/]*$} [get_full_name $driver] ""] 1
+      dict set drivers [get_full_name $driver] $driver
     }
   }
   set resized 0
-  foreach name [dict keys $drivers] {
-    # the timer's names escape brackets, so the instance is found through the timer
-    set inst [sta::sta_to_db_inst [get_cells $name]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-      continue
+  set unresized {}
+  foreach driver [dict values $drivers] {
+    set iterm [sta::sta_to_db_pin $driver]
+    set inst [$iterm getInst]
+    set target ""
+    if {![[$inst getMaster] isBlock]} {
+      set target [stronger [[$inst getMaster] getName]]
     }
-    set target [stronger [[$inst getMaster] getName]]
     if {$target ne ""} {
-      replace_cell $name $target
+      # the timer's names escape brackets, so the instance is named through the timer
+      replace_cell [get_full_name [get_cells -of_objects $driver]] $target
       incr resized
+    } else {
+      lappend unresized $iterm
     }
   }
   utl::info FLW 953 "round $round: [dict size $drivers] drivers of pins over their limits, $resized made stronger"
+  return $unresized
 }
 make_drivers_stronger $block 1
-make_drivers_stronger $block 2
+set unresized [make_drivers_stronger $block 2]
 eco_electrical "Liberty limits again"
+set edited [buffer_drivers $block $unresized]
+lappend edited {*}[move_clock_pins $block 0.150]
 
 # edits made through odb leave nets marked for a new estimate, which the resizer's commands refuse
 # (EST-0104); a fresh estimate and the extracted parasitics again clear the marks
 read_extracted
 eco_slack "drivers made stronger"
 eco_electrical "drivers made stronger"
+
+# hold misses get a delay cell before the repair runs, because the repair's trial moves leave the
+# nets that they restore on placement estimates: one port's net then read 48 ps slower than
+# extracted, and the session counted its path as repaired with no change (+0.056 ns in the
+# session, -0.007 ns at sign-off)
+if {[delay_hold_endpoints 0.02 0.5] > 0} {
+  read_extracted
+  eco_slack "delay cells at hold misses"
+}
 
 # repair_design is left out: it counts antenna diodes as fanout, which the signoff command does
 # not, and its fanout buffers lengthened the matcher's broadcast nets in an earlier round
@@ -243,6 +264,9 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+foreach net $edited {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
