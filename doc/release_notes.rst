@@ -98,11 +98,13 @@ The reset and flush handshake between clk_evt and clk_link was reworked so that 
    * - crossing constraints and sign-off configuration
      - the crossing bound of half the shorter period covers the new levels through the same synchronizer pins; the signoff configuration names the new registers as synchronized crossings
    * - top-level testbench
-     - test=restart writes a start while the matcher still waits on a wide window with the back end empty; the flush-length check uses 28 cycles of the slower clock
+     - test=restart writes a start while the matcher still waits on a wide window with the back end empty; the flush-length checks use 28 cycles of the slower clock; the history read of channel 4 in test=history waits until the take of the record that it reads is as old as the bench's write guard allows (it raced a write at a clk_evt period of 12.5 ns); cmd_ready, once up after a flush, may fall again only on a full command FIFO or a reset
    * - crossing check
-     - 13 period pairs from 1:4 to 4:1 with sweeps of each reset, both, and a second reset across a flush; every capture checked bit by bit; ``make crossing-check-1.0`` keeps the record of the 1.0 fault
+     - 13 period pairs from 1:4 to 4:1 with sweeps of each reset, both, and a second reset across a flush; every capture checked bit by bit, and each side's published levels and pointer clear checked every cycle against the handshake tables; ``make crossing-check-1.0`` keeps the record of the 1.0 fault
    * - proof
      - ``make crossing-proof`` (SymbiYosys, abc pdr) of the handshake and both FIFOs
+   * - ECO
+     - each round reads the constraints again on its own layout, buffers drivers that have no stronger size (one-size gates, SRAM read-data pins), moves register clock pins over the clock slew limit to the nearest leaf of their tree, and adds a delay cell at each hold miss before the repair (runs, Run eco_1_1)
    * - build
      - ``make signoff`` writes only under build/; ``make runs-pictures`` copies the pictures into runs/, and the own checks run beside the signoff command
 

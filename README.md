@@ -43,14 +43,15 @@ Release 1.0 closed the block (doc/release_notes.rst). The work since then, all i
 
 ## Known weaknesses
 
-- Run release_1_1 misses hold at fast by 3 ps, slew at one capture clock gate's enable, the 64 fF limit of two SRAM read-data pins and the 150 ps clock slew at typical on one pin (runs/release_1_1.rst). The second ECO round only sizes gates and swaps pins, and the one-size o21ai driving 533 um is beyond it. The candidate-queue-to-busy path that release 1.0 passed by 0.019 ns now has 0.226 ns.
-- test=history fails at a clk_evt period of 12.5 ns, the sky130 reference's clock, on both netlists and the RTL: a history read met a write that the test did not order with a snapshot, so the bench cannot name the expected word. It passes at 8.70 ns and with release 1.0's flush control, whose shorter flush after power-up leaves the test's commands elsewhere against its hits.
-- The proof of the flush handshake is not complete (runs/crossing_proof.rst). Pointer clears only while the other side is blocked (property clear) and the phase steps are proven with abc pdr, clear at fixed period pairs of 1:1, 1.5:1 and 1:4. No stale word, no lost or reordered word, and the flush bound (stale, order, bound) stayed undecided at fixed periods. With clocks whose period may change by a factor of 3 to 4 from one cycle to the next, pdr finds counterexamples for them, which no fixed-period timing fits. `make crossing-proof` therefore fails, and the handshake rests on three reviews, `make crossing-check` (108 runs from 1:4 to 4:1) and the bench for those properties.
+- The clock tree leaves some register clock pins on upper-level nets of the clk_evt tree, up to 750 um from their buffer. The ECO moves a pin to the nearest leaf only where its clock slew at the slow corner is over 150 ps (one pin in run eco_1_1), so the others keep their long wires.
+- repair_timing's trial moves leave the nets that they restore on placement estimates, on which a port's net read 48 ps slower than extracted, so the session can count a hold path as repaired with no change (runs/eco_1_1.rst). Each round therefore adds a delay cell at every hold miss on the extracted parasitics before the repair runs. The second round's setup repair reported +0.302 ns where the signoff command read +0.063 ns.
+- The bench's latency check assumes an idle link path and does not see words of earlier events still in the link FIFO. With clk_link at 34.8 ns against clk_evt at 8.70 ns (4:1), test=restart fails it (first record 1,625.5 ns after its window against a limit of 330.6 ns). The bench's default runs use 8.70 and 8.0 ns and are not affected.
+- The proof of the flush handshake is not complete (runs/crossing_proof.rst). Pointer clears only while the other side is blocked (property clear) and the phase steps are proven with abc pdr, clear at fixed period pairs of 1:1, 1.5:1 and 1:4. No stale word, no lost or reordered word, and the flush bound (stale, order, bound) stayed undecided at fixed periods of 4:4 after 37 to 45 minutes each, also with cut points that only add behaviour. The bound is proven for free clocks of equal frequency at any phase (task bound_ratio_1, not in the default run). With clocks whose period may change by a factor of 3 to 4 from one cycle to the next, pdr finds counterexamples for stale, order and bound, which no fixed-period timing fits. `make crossing-proof` therefore fails, and the handshake rests on three reviews, `make crossing-check` (108 runs from 1:4 to 4:1, with a cycle-by-cycle check of each side's published levels) and the bench for those properties.
 - Both clocks must run through either reset and until the flush ends. With a clock stopped during the other domain's reset, the proof finds a pointer clear while the other side is open (`make crossing-proof-stop`, Design review row F13).
 - A reset moves a phase from released (01) to blocked (10) in one step, so the other side can capture a mix for one cycle. The receiving steps take it as the old or the new value or wait one more cycle (Interface, Resets and flushes). The crossing check counts such captures (reset_mixes) and accepts them only across a reset, and the proof lets each first stage take either value of a changing bit.
-- Six mutants survive the signoff command's bench (27 of 30, and 17 of 20 on control logic): an event-queue index bit that no input reaches at depth 2, the timebase bit 23, and four in the flush handshake (a stuck value where the clk_link side stops answering, its pointer clear without the listening term, its join in the step that lowers the request, and its listening without the joined and answering terms). test=timebase catches the timebase bit in `make bench` (2^23 idle cycles, 97 s), which does not fit the signoff command's 40 s bench runs. Copies with the last three handshake mutants passed nine crossing-check runs and the clear proof at fixed periods, so they are neither caught nor shown harmless (runs/crossing_proof.rst).
+- Five mutants of the signoff command's draw survive its bench in run release_1_1's count (27 of 30, and 17 of 20 on control logic), and a sixth is now caught there: the listening term of the clk_link side (its ports opened before it had joined) fails the bench's check that cmd_ready, once up after a flush, falls again only on a full command FIFO or a reset. Three handshake mutants (a stuck value where the clk_link side stops answering, its pointer clear without the listening term, and its join in the step that lowers the request) fail `make crossing-check`, whose model now follows each side's published levels and pointer clear against the handshake tables, but not the signoff command's bench, because the specification allows what they do at the block's ports. The event-queue index bit (step 6 of the protect search) needs 7 unfetched events, which the default candidate depth of 2 cannot build against a leaf FIFO of 4, so it is taken as equivalent at that depth, without a proof; depth 3 and up were not tried. test=timebase catches the timebase bit 23 in `make bench` (2^23 idle cycles), which does not fit the signoff command's 40 s bench runs.
 - The flow's own timing reports read the technology LEF's via resistances and were 0.5 ns more hopeful than the signoff command at the slow corner (runs/route_5.rst), so repair is done on the signoff command's parasitics.
-- The ECO's session reads new and changed nets on placement estimates, which were 0.18 ns more hopeful than the extracted wires in one round (+0.111 ns in the session, -0.069 ns at sign-off). It therefore repairs to a 0.3 ns margin and chooses drivers at limits 5% tighter. A round after the first cannot insert buffers (RSZ-0074 on the first round's reroutes) and only sizes gates and swaps pins.
+- The ECO's session reads new and changed nets on placement estimates, which were 0.18 ns more hopeful than the extracted wires in one round (+0.111 ns in the session, -0.069 ns at sign-off). It therefore repairs to a 0.3 ns margin and chooses drivers at limits 5% tighter. A round after the first cannot insert buffers through repair_timing (RSZ-0074 on the first round's reroutes), so it only sizes gates and swaps pins there. The buffers beside one-size drivers and SRAM pins and the delay cells at hold misses are inserted by the round's own edits, which every round makes.
 - The routes beside the SRAM column are sensitive to the vertical tracks left to global routing. With Metal2 at 0.65 and Metal4 at 0.15 a route missed setup by 4.4 ns (runs/route_3.rst).
 - The kit's own TM2.bR code missed two wide TopMetal2 lines 3 um apart in a generated case (runs/own_checks.rst). The block draws nothing on TopMetal2, and the project's script measures the rule.
 - Tie cells: one for each register without a reset plus the SRAMs' constant pins, far above the early estimate of about 2,000.
