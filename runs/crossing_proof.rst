@@ -23,6 +23,12 @@ fixed-period timing. With a clock stopped during the other domain's reset (``mak
 clear fails with a trace that fits clocks of 8.7 ns. The interface now requires both clocks to run
 through either reset (Design review, row F13).
 
+Split at the four flush levels that the FIFOs see (``make crossing-proof-parts``, section Compositional
+proof of stale and order), twelve lemmas on the flush control are proven at 4:4, 6:4 and 2:8, and with
+them stale of the command FIFO at all three pairs and order of the command FIFO at 4:4 and 2:8. Stale of
+the link FIFO (76 minutes) and order of the command FIFO at 6:4 stayed undecided, and order of the link
+FIFO and the bound were not split, so that target fails too.
+
 Model
 -----
 
@@ -461,6 +467,256 @@ flush, and the clk_evt side answers the old phase after the 3 settle cycles of t
 not reached. No counterexample on the 1.0 handshake has been shown with this harness, so
 ``make crossing-proof-old`` ends in FAIL and the check that the proof fails on a bad handshake is still
 open.
+
+Compositional proof of stale and order
+--------------------------------------
+
+The flush control reaches each FIFO only through four levels: evt_flush_active, evt_fifo_clear,
+link_flush_active and link_fifo_clear. ``make crossing-proof-parts`` splits the proof there.
+tests/formal/ceb_flush_lemmas.sv states twelve lemmas on these levels, the two synchronized resets and
+the clock edges. The lemma tasks assert them on ceb_flush_control with both ceb_reset_sync instances and
+the synchronizer model, and link_output_idle is free in every step. The FIFO tasks replace
+ceb_flush_control by four free levels and instantiate the same module with ``ASSUME=1``, which turns
+every lemma into an assumption, next to the unchanged ceb_link_fifo or ceb_command_fifo (one FIFO per
+task), its two pointer synchronizers and the stale and order checks of ceb_crossing_proof, copied with
+shorter names inside one generate block per FIFO. The harness is
+tests/formal/ceb_crossing_parts_proof.sv under the top ceb_crossing_parts, whose instance is named
+ceb_crossing_proof because ceb_sync_formal reaches the solver step, the clock edges and the capture
+choices by that name. The tasks are in tests/formal/crossing_parts.sby. Every task runs abc pdr, and
+only an unbounded PASS counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lemmas (clk_evt, clk_link side)
+     - Statement for each side
+   * - 0, 1
+     - flush_active and fifo_clear change only in a step with an edge of the own clock or with the own
+       synchronized reset asserted
+   * - 2, 3
+     - while the own synchronized reset is asserted, flush_active is 1 and fifo_clear is 0
+   * - 4, 5
+     - fifo_clear is 1 only while flush_active is 1
+   * - 6, 7
+     - a pointer clear (an own edge after a step with fifo_clear) only if the other side's flush_active
+       was 1 in the step before, which is property 5 without the blocked term
+   * - 8, 9
+     - flush_active falls only if the own pointers and the other side's pointers have both been
+       cleared since the own flush start (flush_active rising or the own reset asserted, that step
+       excluded)
+   * - 10, 11
+     - flush_active falls at the third own edge at the earliest after the latest pointer clear of the
+       other side, an edge in the step of that clear included
+
+Lemmas 10 and 11 carry the synchronizer timing. From the third reader edge after a writer clear on (an
+edge in the step of the clear counted), the second stage of the reader's pointer synchronizer holds
+only values that were published after the clear. The reader decides its first load in the step in which
+it opens, so it may open at that third edge at the earliest.
+
+Soundness
+~~~~~~~~~
+
+Let C be the model of ceb_crossing_proof at one period pair with ``CLOCK_STOP=0``, as in the fixed\_
+tasks: the clock and reset assumptions, both ceb_reset_sync, ceb_flush_control, both FIFOs and the
+checks. The environment of ceb_crossing_parts_proof (edge decoding, ratio, fixed periods with a free
+phase, reset lengths, both resets asserted in the first step) is the text of ceb_crossing_proof without
+the clock stop branches, which are inactive at ``CLOCK_STOP=0``, and was compared with it line by line
+(``diff``). Every part uses ceb_sync_formal with the same destination clocks, choice bits and capture
+window of half the shorter period as C. A PASS of a FIFO task then holds for C, for these reasons:
+
+- The lemma model L is the flush-control part of C with its own two synchronizers. Its only input that
+  C drives from elsewhere, link_output_idle, is free in every step of L. Every trace of C, restricted
+  to the signals of L, is therefore a trace of L. lemmas_E_L proves that every lemma holds in every
+  step of every trace of L, so every lemma holds in every step of every trace of C at the periods E
+  and L. The lemmas read only the four levels, the synchronized resets and the clock edges, which are
+  the same signals in C, L and A.
+- The FIFO model A is C with ceb_flush_control, its synchronizers and the other FIFO removed and the
+  four levels free. Every trace of C, with the four levels taken from ceb_flush_control, is a trace of
+  A in which every assumption holds in every step. A trace of C that breaks stale or order would
+  therefore be a trace of A that meets all assumptions and breaks the check, and pdr has shown that A
+  has none.
+- Every RTL register is free in the first step of C, L and A, and the harness registers start from the
+  same values. The lemmas are checked and assumed from the second step on, so the first step of A is at
+  least as free as that of C.
+- A FIFO task rests on the lemma task of its own period pair (command_stale_6_4 on lemmas_6_4, and so
+  on), which is proven on the same clock model, reset model and synchronizer model. A FIFO task whose
+  lemma task did not pass has no result.
+- No lemma is assumed where it is proven. L contains no assumption on the four levels, and A contains
+  no assertion on them.
+
+The argument does not cover the free-clock tasks or clock stops, which were not run in this form.
+
+Results
+~~~~~~~
+
+``make crossing-proof-parts FORMAL_BUILD=/var/cache/ceb_proof3/final CROSSING_PARTS_THREADS=2
+CROSSING_PARTS_TIMEOUT=4800`` on the rtl of 3b77155 (unchanged) gave::
+
+  crossing-proof-parts on rtl, tasks lemmas_4_4 lemmas_6_4 lemmas_2_8 command_stale_4_4 command_stale_6_4 command_stale_2_8 command_order_4_4 link_stale_4_4, expected to fail command_reach_4_4 link_reach_4_4 command_open2_4_4 lemmas_open4_4_4
+  lemmas_4_4           expect PASS PASS     86 s
+  lemmas_6_4           expect PASS PASS     111 s
+  lemmas_2_8           expect PASS PASS     99 s
+  command_stale_4_4    expect PASS PASS     136 s
+  command_stale_6_4    expect PASS PASS     164 s
+  command_stale_2_8    expect PASS PASS     187 s
+  command_order_4_4    expect PASS PASS     2454 s
+  link_stale_4_4       expect PASS NONE
+  command_reach_4_4    expect FAIL FAIL     5 s     ceb_crossing_parts_proof.sv:458.9-458.31 step 49
+  link_reach_4_4       expect FAIL FAIL     5 s     ceb_crossing_parts_proof.sv:337.9-337.31 step 45
+  command_open2_4_4    expect FAIL FAIL     5 s     ceb_crossing_parts_proof.sv:451.9-451.50 step 49
+  lemmas_open4_4_4     expect FAIL FAIL     82 s    ceb_flush_lemmas.sv:113.7-113.26 step 81
+  crossing-proof-parts FAIL, 11 of 12 as expected, 4800 s, time-out after 4800 s
+
+The times in that output are SBY's elapsed times, which include the wait for a thread. The table gives
+pdr's own times (``Property proved. Time``). Comments of ceb_crossing_parts_proof.sv were edited after
+this run, which moves the line numbers above by one, and the SBY file gained a guard for a call without
+task names.
+
+In that run lemmas_open4_4_4 did not check what it should. The edge counter of ceb_flush_lemmas had 2
+bits, so ``OPEN_EDGES=4`` wrapped to 0 and the task asserted an opening at a count of 0. The counter now
+has as many bits as ``OPEN_EDGES`` needs, which leaves it unchanged at 2 bits for ``OPEN_EDGES`` of 2
+and 3, so every other task of the run reads the same model. The rerun on the final files, with the
+lemma asserts two lines lower, gave::
+
+  make crossing-proof-parts FORMAL_BUILD=/var/cache/ceb_proof3/check2 CROSSING_PARTS_TASKS="lemmas_4_4 lemmas_2_8 command_stale_2_8" CROSSING_PARTS_FAIL_TASKS="lemmas_open4_4_4 command_open2_4_4 command_reach_4_4 link_reach_4_4" CROSSING_PARTS_THREADS=2
+
+  lemmas_4_4           expect PASS PASS     96 s
+  lemmas_2_8           expect PASS PASS     25 s
+  command_stale_2_8    expect PASS PASS     50 s
+  lemmas_open4_4_4     expect FAIL FAIL     250 s   ceb_flush_lemmas.sv:115.7-115.26 step 93
+  command_open2_4_4    expect FAIL FAIL     12 s    ceb_crossing_parts_proof.sv:452.9-452.50 step 53
+  command_reach_4_4    expect FAIL FAIL     12 s    ceb_crossing_parts_proof.sv:459.9-459.31 step 45
+  link_reach_4_4       expect FAIL FAIL     12 s    ceb_crossing_parts_proof.sv:338.9-338.31 step 45
+  crossing-proof-parts PASS, 7 of 7 as expected, 348 s
+
+The traces of the must-fail tasks described below are those of the first run, except that of
+lemmas_open4_4_4, which is from this rerun.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Rests on
+     - pdr time
+     - Result
+   * - lemmas_4_4
+     - none
+     - 85 s
+     - PASS
+   * - lemmas_6_4
+     - none
+     - 110 s
+     - PASS
+   * - lemmas_2_8
+     - none
+     - 13 s
+     - PASS
+   * - command_stale_4_4
+     - lemmas_4_4
+     - 37 s
+     - PASS
+   * - command_stale_6_4
+     - lemmas_6_4
+     - 53 s
+     - PASS
+   * - command_stale_2_8
+     - lemmas_2_8
+     - 23 s
+     - PASS
+   * - command_order_4_4
+     - lemmas_4_4
+     - 2318 s
+     - PASS
+   * - link_stale_4_4
+     - lemmas_4_4
+     - 76 min
+     - undecided at frame 74, FAIL
+   * - command_reach_4_4
+     - lemmas_4_4, must fail
+     - 1 s
+     - FAIL at step 49, as required
+   * - link_reach_4_4
+     - lemmas_4_4, must fail
+     - 3 s
+     - FAIL at step 45, as required
+   * - command_open2_4_4
+     - lemmas_4_4 with lemma 10 and 11 weakened, must fail
+     - 1 s
+     - FAIL at step 49, as required
+   * - lemmas_open4_4_4
+     - none, must fail
+     - 250 s
+     - FAIL at step 93, as required (rerun with the corrected counter, below)
+
+Model sizes after ABC ``scleanup``: 107 latches for the lemmas at 4:4, 122 for the command FIFO stale
+model and 223 for the link FIFO stale model, against 328 for fixed_stale_4_4 with its cut points.
+
+link_stale_4_4 had no result when the run reached its limit, after 76 minutes of pdr at frame 74. It is
+undecided and counts as a failure. Its model is the largest of the FIFO models (223 latches against
+122 for the command FIFO, which holds 4 words against 16).
+
+After command_order_4_4 had passed, command_order_6_4 and command_order_2_8 were run by hand with
+``sby -j 2 -f crossing_parts.sby command_order_6_4 command_order_2_8`` on the same files, with the SBY
+file prepared as the make target does, and the make target now runs both by default. command_order_2_8
+passed after 1603 s of pdr. command_order_6_4 had no result after 56 minutes of pdr (frame 111 at most)
+and was stopped, so it is undecided and counts as a failure.
+
+While command_order_4_4 was still open, other forms were tried by hand on the same harness, each on one
+thread, and none decided its model within its time. link_stale_4_4_cut, with the link FIFO full flag cut
+as in fixed_stale_4_4, was slower than the uncut model (frame 37 after 4.5 minutes, against 1.2 minutes)
+and was stopped after 7.5 minutes. command_order_4_4_slot0 restricts the chosen word to slot 0
+(``MARK_SLOT``). Because the chosen word is written once at most in a trace, the tasks over all slots
+would together cover every trace, but slot 0 reached frame 27 after 10 minutes, against frame 57 after 6
+minutes without the restriction. pdr on the command order model with all outputs merged into one (ABC
+``orpos``) reached frame 68 after 9 minutes. abc bmc3 on command_order_4_4 found no failure up to step
+108 in 6.5 minutes, which is a bounded result only.
+
+ABC ``inv_check`` accepts the invariant of a separate pdr run (``read_aiger; fold; strash; pdr -v -l;
+&get; inv_check``) on the AIGER model of lemmas_4_4, lemmas_6_4, lemmas_2_8, command_stale_4_4,
+command_stale_6_4 and command_stale_2_8. It was not run for the order tasks, whose pdr runs take 27 to
+39 minutes each.
+
+Checks that must fail
+~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO tasks pass only as long as their assumptions leave the FIFO something to do, so each FIFO has
+a reach task that asserts that the chosen word is never read. Both fail with a trace, so a word is
+written and read under the assumptions (command_reach_4_4 at step 49, link_reach_4_4 at step 45). Two
+further tasks show that the three edges of lemmas 10 and 11 are needed and cannot be raised:
+
+- command_open2_4_4 assumes an opening at the second edge after the other side's clear
+  (``OPEN_EDGES=2``). Stale fails at step 49. The clk_link side writes slot 0 and then the chosen word
+  into slot 1, publishes write pointer 1 and clears its pointers at step 37 in a new flush (rst_link_n is
+  asserted in the same step). The clk_evt side has taken pointer 1 into its first stage from the
+  capture window of the clk_evt edge at step 37 and opens at step 41, the second clk_evt edge after the
+  clear, with that value in its second stage. It reads slot 0 at step 45 and, with its read pointer now
+  past the cleared write pointer, the chosen word in slot 1 at step 49. The proven lemma 10 forbids the opening at step 41, so the trace belongs
+  to the weakened assumption and not to the RTL.
+- lemmas_open4_4_4 asserts an opening at the fourth edge at the earliest (``OPEN_EDGES=4``) on the real
+  ceb_flush_control. It fails at step 93 on lemma 10. The clk_link side clears its pointers at step 82.
+  The clk_evt synchronizer takes the new cleared bit at the next clk_evt edge (step 85), and the clk_evt
+  side opens at step 93, its third edge after the clear. rst_link_n is asserted at step 89, after the
+  clear, which is the documented case of a side that opens on a cleared phase published before the other
+  side's reset. This is the behaviour of the RTL, and lemma 10 allows it.
+
+The three mutants of ceb_flush_control that survive the bench (section Mutants of the handshake) were
+made again in copies of rtl/ from their description and run through the lemma tasks alone, by hand with
+SBY and outside the make target. With link_fifo_clear without the listening term, every lemma is proven
+at 4:4, 6:4 and 2:8 (71, 67 and 10 s of pdr), and so it is with link_joined set in the step that lowers
+the request (84, 71 and 14 s). The command FIFO tasks read nothing of the flush control but the
+lemmas, so their results hold for these two copies as well. With link_listening without the joined and
+answering terms, lemma 9 fails at step 97 of lemmas_4_4 (37 s). The clk_link side, released from reset
+but not joined, clears its pointers on the clk_evt blocked phase and opens at step 97 on the clk_evt
+cleared phase of a clear made at step 77, while the clk_link reset was still asserted. The trace runs on
+the mutant RTL and not on an assumption, so the lemma task catches this mutant. Whether it also leads to
+a stale word was not run.
+
+Not covered here: the bound was not split. The free-clock and clock-stop models were not run in this
+form. Link FIFO stale at 6:4 and 2:8 and link FIFO order were not run, because link FIFO stale at 4:4 is
+undecided. The compositional result therefore covers the command FIFO only: stale at 4:4, 6:4 and 2:8,
+and order at 4:4 and 2:8. ``make crossing-proof-parts`` fails as long as link_stale_4_4 or
+command_order_6_4 stays undecided. The environment of ceb_crossing_parts_proof is a copy of that of
+ceb_crossing_proof, so a change to one must be made in the other.
 
 Left out
 --------

@@ -98,3 +98,53 @@ crossing-proof-run:
 		echo "crossing-proof $$verdict, $$failed of $$tasks properties fail with a trace as expected, $$seconds s$$note"; \
 	fi; \
 	[ $$verdict = PASS ]
+
+# Compositional proof of stale and order (tests/formal/crossing_parts.sby):
+#   make crossing-proof-parts                      lemmas on the flush control, then stale and order of
+#                                                  each FIFO with the flush control replaced by the lemmas
+# The lemma tasks prove ceb_flush_lemmas on ceb_flush_control. The FIFO
+# tasks assume the same module in its place, so their result stands only
+# with every lemma task of the same period pair proven. Each task in
+# CROSSING_PARTS_TASKS must end in an unbounded PASS of abc pdr, and each in
+# CROSSING_PARTS_FAIL_TASKS (a weakened lemma, a lemma made too strong and a
+# read that must be reachable) in a FAIL with a trace. These run first and
+# on their own, because SBY replays a trace only once a thread is free.
+# command_order_4_4 alone takes about 40 minutes of pdr, hence the limit.
+CROSSING_PARTS_TASKS ?= lemmas_4_4 lemmas_6_4 lemmas_2_8 command_stale_4_4 command_stale_6_4 command_stale_2_8 \
+	command_order_4_4 link_stale_4_4 command_order_6_4 command_order_2_8
+CROSSING_PARTS_FAIL_TASKS ?= command_reach_4_4 link_reach_4_4 command_open2_4_4 lemmas_open4_4_4
+CROSSING_PARTS_THREADS ?= 3
+CROSSING_PARTS_TIMEOUT ?= 6000
+CROSSING_PARTS_SOURCES := ceb_pkg.sv ceb_sync_formal.sv ceb_reset_sync.sv ceb_flush_control.sv ceb_link_fifo.sv \
+	ceb_command_fifo.sv ceb_clock_gate.sv sg13g2_slgcp_1.v ceb_flush_lemmas.sv ceb_crossing_parts_proof.sv \
+	ceb_crossing_parts.sv
+
+.PHONY: crossing-proof-parts
+
+crossing-proof-parts:
+	@rm -rf $(FORMAL_BUILD)/crossing_parts
+	@mkdir -p $(FORMAL_BUILD)/crossing_parts
+	@sed -e "s|@RTL@|$(abspath $(CROSSING_PROOF_RTL))|g; s|@ROOT@|$(CURDIR)|g; s|@SOURCES@|$(CROSSING_PARTS_SOURCES)|g" \
+		tests/formal/crossing_parts.sby > $(FORMAL_BUILD)/crossing_parts/crossing_parts.sby
+	@echo "crossing-proof-parts on $(CROSSING_PROOF_RTL), tasks $(CROSSING_PARTS_TASKS), expected to fail $(CROSSING_PARTS_FAIL_TASKS)"
+	@start=$$(date +%s); \
+	cd $(FORMAL_BUILD)/crossing_parts && timeout -k 60 $(CROSSING_PARTS_TIMEOUT) sh -c \
+		"sby -j $(CROSSING_PARTS_THREADS) -f crossing_parts.sby $(CROSSING_PARTS_FAIL_TASKS); \
+		sby -j $(CROSSING_PARTS_THREADS) -f crossing_parts.sby $(CROSSING_PARTS_TASKS)" > sby.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	good=0; \
+	for task in $(CROSSING_PARTS_TASKS) $(CROSSING_PARTS_FAIL_TASKS); do \
+		result=$$(cat crossing_parts_$$task/status 2>/dev/null | cut -d' ' -f1); \
+		time=$$(grep -h "summary: Elapsed clock time" crossing_parts_$$task/logfile.txt 2>/dev/null | sed 's/.*(\([0-9]*\))/\1 s/'); \
+		trace=$$(grep -h "failed assertion" crossing_parts_$$task/logfile.txt 2>/dev/null | sed 's/.*assertion [^ ]* at //'); \
+		case " $(CROSSING_PARTS_FAIL_TASKS) " in *" $$task "*) expect=FAIL ;; *) expect=PASS ;; esac; \
+		printf '%-20s expect %-4s %-8s %-7s %s\n' $$task $$expect "$${result:-NONE}" "$$time" "$$trace"; \
+		if [ $$expect = PASS ] && [ "$$result" = PASS ]; then good=$$((good + 1)); fi; \
+		if [ $$expect = FAIL ] && [ "$$result" = FAIL ] && [ -n "$$trace" ]; then good=$$((good + 1)); fi; \
+	done; \
+	tasks=$(words $(CROSSING_PARTS_TASKS) $(CROSSING_PARTS_FAIL_TASKS)); \
+	if [ $$status -eq 124 ]; then note=", time-out after $(CROSSING_PARTS_TIMEOUT) s"; fi; \
+	if [ $$good -eq $$tasks ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "crossing-proof-parts $$verdict, $$good of $$tasks as expected, $$seconds s$$note"; \
+	[ $$verdict = PASS ]
