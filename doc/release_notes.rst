@@ -85,8 +85,7 @@ Not checked
 After release 1.0
 -----------------
 
-The reset and flush handshake between clk_evt and clk_link was reworked so that it holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1, whatever the reset timing. These changes are not released. The first ``make signoff`` of the changed design (run release_1_1, commit ef84b00) did not sign off: hold at the fast corner, slew and capacitance on a few pins, clock slew at typical and the figure record failed, the sky130 reference bench failed test=history at 12.5 ns, and the proof of the handshake is incomplete (runs, Run release_1_1). Release 1.0 stays the delivered version, and it can be rebuilt from its commit.
-
+The reset and flush handshake between clk_evt and clk_link was reworked so that it holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1, whatever the reset timing. These changes are not released. The first ``make signoff`` of the changed design (run release_1_1, commit ef84b00) did not sign off: hold at the fast corner, slew and capacitance on a few pins and clock slew at typical failed, and the sky130 reference bench failed test=history at 12.5 ns (runs, Run release_1_1). After the ECO and testbench changes below, ``make signoff`` of commit 3b77155 (run candidate_1_1) signed the layout off, with 30 checks passed, and every own check passed except the proof of the handshake, whose stale, order and bound properties are not all decided (runs, Run candidate_1_1 and Crossing proof). Release 1.0 stays the delivered version, and it can be rebuilt from its commit.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +101,7 @@ The reset and flush handshake between clk_evt and clk_link was reworked so that 
    * - crossing check
      - 13 period pairs from 1:4 to 4:1 with sweeps of each reset, both, and a second reset across a flush; every capture checked bit by bit, and each side's published levels and pointer clear checked every cycle against the handshake tables; ``make crossing-check-1.0`` keeps the record of the 1.0 fault
    * - proof
-     - ``make crossing-proof`` (SymbiYosys, abc pdr) of the handshake and both FIFOs
+     - ``make crossing-proof`` (SymbiYosys, abc pdr) of the handshake and both FIFOs, and ``make crossing-proof-parts``, which proves lemmas on the flush control and then each FIFO with the lemmas as assumptions
    * - ECO
      - each round reads the constraints again on its own layout, buffers drivers that have no stronger size (one-size gates, SRAM read-data pins), moves register clock pins over the clock slew limit to the nearest leaf of their tree, and adds a delay cell at each hold miss before the repair (runs, Run eco_1_1)
    * - build
@@ -132,4 +131,4 @@ The changes that chip integration will see:
      - as delivered
      - unchanged
 
-Not checked for these changes: a signed-off layout, the netlist-level crossing of the new levels beyond the signoff command's structural check, and the stale, order and bound properties of the proof.
+Not checked for these changes: the netlist-level crossing of the new levels beyond the signoff command's structural check, and the proof of stale for the link FIFO, of order at every period pair and of the flush bound.

@@ -2,42 +2,42 @@
 
 ALCESTER-CEB is the coincidence-window event builder of an eight-channel spectroscopy digitizer. It stamps each front-end hit with a coarse time, keeps it in that channel's 512 x 32 SRAM buffer, decides one candidate per clk_evt cycle against a programmable coincidence window with majority, required and veto masks, merges accepted events into timestamp order and sends them as 64-bit words to the readout link through an asynchronous FIFO. Configuration and read-backs travel in-band on the link. The block is implemented flat on IHP SG13G2 at 115 MHz, and the same RTL is synthesized on sky130hd at 80 MHz as a reference.
 
-![routed layout after the timing ECO, run release_1_1, not signed off](runs/layout.png)
+![routed layout after the timing ECO, run candidate_1_1](runs/layout.png)
 
-**Release 1.0** (built from commit 95a4fa8, recorded in 3c43d62) is the released version and signs off (runs/release_1.rst, doc/release_notes.rst). Since then the reset and flush handshake between clk_evt and clk_link has been reworked so that it holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1, whatever the reset timing (Interface, Resets and flushes; Design review, rows F1 to F13). The first `make signoff` of this design, run release_1_1 of commit ef84b00 in a clean checkout with an empty HOME and an empty build folder, did **not** sign off: it printed `SIGNOFF FAIL ceb (not signed off): 25 passed; failed: slack, clocks, electrical, record` and `make signoff exit status 2`, and release 1.1 was not made (runs/release_1_1.rst). Its misses stand in signoff/pending.
+**Release 1.0** (built from commit 95a4fa8, recorded in 3c43d62) is the released version and signs off (runs/release_1.rst, doc/release_notes.rst). Since then the reset and flush handshake between clk_evt and clk_link has been reworked so that it holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1, whatever the reset timing (Interface, Resets and flushes; Design review, rows F1 to F13). Run candidate_1_1, `make signoff` of commit 3b77155 in a clean checkout with an empty HOME and an empty build folder, signed the layout off (`SIGNOFF PASS ceb: 30 passed`) and passed every own check but the proof of the handshake, so it printed `make signoff exit status 2` (runs/candidate_1_1.rst). Release 1.1 is not made while the proof is incomplete, and the open item stands in signoff/pending.
 
 ## Targets and results
 
-Figures are from run release_1_1, `make signoff` of commit ef84b00: the signoff command on the final layout after its two ECO rounds (flow variant eco2) and the project's own checks, unless the run column says otherwise. runs/signoff.csv still holds release 1.0's layout figures (run release_1).
+Figures are from run candidate_1_1, `make signoff` of commit 3b77155: the signoff command on the final layout after its two ECO rounds (flow variant eco2) and the project's own checks, unless the run column says otherwise. runs/signoff.csv holds the same figures, recorded from run eco_1_1 on the same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_evt setup, slow corner, 5% OCV | 8.70 ns, slack >= 0 | +0.226 ns (candidate queue 5 head to ingress 7 busy); -0.818 ns before the ECO | release_1_1 eco2 |
-| hold, every corner and mode | slack >= 0 | **-0.003 ns at fast** on 2 endpoints (fe_hit_valid[3] to its input register); +0.050 ns at slow | release_1_1 eco2 |
-| slew | Liberty and macro limits | **4 pins over at slow**, worst 4.364 ns against 2.507 ns (a one-size o21ai driving 533 um to a capture clock gate) | release_1_1 eco2 |
-| capacitance | Liberty and macro limits | **2 SRAM read-data pins over at slow**, 69.55 and 65.06 fF against 64 fF | release_1_1 eco2 |
-| clock slew | 150 ps | **160.3 ps at typical** on one clock pin | release_1_1 eco2 |
-| routing, antennas | no violation | 0 router violations, 0 antenna nets; 0 items in the stricter antenna deck | release_1_1 eco2 |
-| DRC, LVS | clean, no waiver | clean (density not checked, SRAM inside not checked) | release_1_1 eco2 |
-| static IR drop | 3% per rail | 0.12% on VDD, 0.13% on VSS, fed over the TopMetal1 pins | release_1_1 eco2 |
-| power, workload activity | reported | 56.90 mW at typical (clock network 31.78 mW), glitches not counted | release_1_1 eco2 |
+| clk_evt setup, slow corner, 5% OCV | 8.70 ns, slack >= 0 | +0.063 ns (candidate queue 5 head to ingress 7 busy); -0.818 ns before the ECO | candidate_1_1 eco2 |
+| hold, every corner and mode | slack >= 0 | +0.050 ns at fast, +0.081 ns at slow | candidate_1_1 eco2 |
+| slew | Liberty and macro limits | 0 pins over; worst 0.570 ns against 0.595 ns at an SRAM address pin | candidate_1_1 eco2 |
+| capacitance | Liberty and macro limits | 0 pins over; worst 62.86 fF against 64 fF at an SRAM read-data pin | candidate_1_1 eco2 |
+| clock slew | 150 ps | 96.9 ps at typical | candidate_1_1 eco2 |
+| routing, antennas | no violation | 0 router violations, 0 antenna nets; 0 items in the stricter antenna deck | candidate_1_1 eco2 |
+| DRC, LVS | clean, no waiver | clean (density not checked, SRAM inside not checked) | candidate_1_1 eco2 |
+| static IR drop | 3% per rail | 0.12% on VDD, 0.13% on VSS, fed over the TopMetal1 pins | candidate_1_1 eco2 |
+| power, workload activity | reported | 56.91 mW at typical, glitches not counted | candidate_1_1 eco2 |
 | decisions and output words per 1000 cycles | 1000 | 1000 and 1000 | bench test=workload |
 | decision within 6 cycles of window close, first record in the link FIFO within 12 cycles of accept | RTL and bench assertions | never fired | bench, all runs |
-| resets and flushes | any ratio 1:4 to 4:1, flush within 28 slower cycles | 108 of 108 crossing-check runs pass, longest flush 25.47 slower cycles at 1:1; the 1.0 handshake fails 21 of 32 runs at 1.5 and 1.59 | make crossing-check, make crossing-check-1.0 |
-| handshake proof | full proof | **incomplete**: clear proven at 1:1, 1.5:1 and 1:4, phase proven; stale, order and bound undecided | make crossing-proof (runs/crossing_proof.rst) |
+| resets and flushes | any ratio 1:4 to 4:1, flush within 28 slower cycles | 108 of 108 crossing-check runs pass, longest flush 25.47 slower cycles at 1:1; the 1.0 handshake fails 21 of 32 runs at 1.5 and 1.59 | candidate_1_1, make crossing-check-1.0 |
+| handshake proof | full proof | **incomplete**: clear proven at 1:1, 1.5:1 and 1:4, phase proven; command FIFO stale proven at three pairs and its order at two from proven lemmas; link FIFO stale, command FIFO order at 1.5:1 and the bound undecided, link FIFO order not split | make crossing-proof, make crossing-proof-parts (runs/crossing_proof.rst) |
 | size (logic cells) | plan about 31,000, corrected to 36,700 | 39,063 (39,061 at RTL freeze) | signoff size |
-| outline | 52% starting utilization, 1.5:1 tall | core 1,568.64 x 2,354.94 um (51.96%), die 1,588.80 x 2,377.62 um (3.7776 mm2), fixed in the flow settings | release_1_1, CI floorplan check |
-| pin sides and order, macro orientation | the floorplan's | pass on the final database | release_1_1, make flow-layout-check |
+| outline | 52% starting utilization, 1.5:1 tall | core 1,568.64 x 2,354.94 um (51.96%), die 1,588.80 x 2,377.62 um (3.7776 mm2), fixed in the flow settings | candidate_1_1, CI floorplan check |
+| pin sides and order, macro orientation | the floorplan's | pass on the final database | candidate_1_1, make flow-layout-check |
 | TopMetal2 and TM2.bR | no shape, 5 um rule | no shape | make gds-topmetal2 |
 | scan | 8 chains, none mixing clocks | 1,254 x 6, 1,252 and 229 registers; every chain shifts | make scan-shift |
 | control outputs after reset | never unknown | none unknown | make reset-xcheck, make xcheck |
-| mutants, coverage | limits | 27 of 30 and 17 of 20 on control logic; 100% lines, 98.9% branches | signoff |
-| gate-level bench, equivalence, crossings | pass | pass on the final netlist | release_1_1 eco2 |
-| sky130 reference | same cycle latency, equal word stream | 38,247 logic cells; **11 of 12** bench runs at 12.5 ns (test=history fails on both netlists and the RTL alike); 20,791 of 20,791 workload words equal | release_1_1, make reference-bench reference-compare |
+| mutants, coverage | limits | 27 of 30 and 18 of 20 on control logic; 100% lines, 98.9% branches | signoff |
+| gate-level bench, equivalence, crossings | pass | pass on the final netlist | candidate_1_1 eco2 |
+| sky130 reference | same cycle latency, equal word stream | 38,247 logic cells; 12 of 12 bench runs at 12.5 ns on both netlists; 20,791 of 20,791 workload words equal | candidate_1_1, make reference-bench reference-compare |
 
 ## Status
 
-Release 1.0 closed the block (doc/release_notes.rst). The work since then, all in this checkout, is the reworked flush handshake with its review rows, the crossing check at 13 clock-period pairs, the start-while-matching round of test=restart, the SymbiYosys proof harness, and `make signoff` writing only under build/. The design is not signed off again until the misses in signoff/pending are closed: a third ECO round that can buffer long nets from one-size drivers and the SRAM read-data pins and repair hold at the ports, test=history at 12.5 ns, and the undecided proof tasks.
+Release 1.0 closed the block (doc/release_notes.rst). The work since then, all in this checkout, is the reworked flush handshake with its review rows, the crossing check at 13 clock-period pairs with a cycle-by-cycle model of the handshake, the start-while-matching round of test=restart, the SymbiYosys proof harness and its split at the flush levels, the ECO rounds that buffer one-size drivers and SRAM pins and fix hold misses with delay cells (runs/eco_1_1.rst), and `make signoff` writing only under build/. The layout of run candidate_1_1 signs off. Release 1.1 waits for the proof: stale of the link FIFO, order of the command FIFO at 1.5:1 and the flush bound are undecided, and order of the link FIFO has not been split.
 
 `make signoff` (scripts/signoff_all.sh) chains the flow, the ECO, the signoff command and the own checks, and ends with `make handoff`. Each ECO round is kept while its input database, constraints, SPEF (without the date line) and flow settings are unchanged, so a rerun on an unchanged checkout goes straight to the signoff command.
 
@@ -76,6 +76,7 @@ Required tools: the installed `signoff` command (the project's sign-off), Verila
 | `make crossing-check`, `make xcheck` | the flush and crossing check at 13 clock-period pairs from 1:4 to 4:1, and the four-state check of the RTL |
 | `make crossing-check-1.0` | the crossing check on the release 1.0 handshake at ratios 1.5 and 1.59, which must fail |
 | `make crossing-proof` | the SymbiYosys proof of the flush handshake and both FIFOs at fixed clock periods (fails while stale, order and bound are undecided) |
+| `make crossing-proof-parts` | the proof split at the four flush levels: lemmas on the flush control, then stale and order of each FIFO with the lemmas as assumptions (fails while link FIFO stale and command FIFO order at 1.5:1 are undecided) |
 | `make crossing-proof-free`, `make crossing-proof-stop`, `make crossing-proof-old` | the proof with free clocks, with a clock stopped during the other reset (must fail), and on the release 1.0 handshake |
 | `make reference-synth reference-bench reference-compare` | the sky130 reference, its bench run and the word-stream comparison |
 | `make handoff` | routed database, GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, pin table and the sky130 reference's netlist, excerpts and comparison in build/handoff/views, with a manifest; the LEF and Liberty views are read back into OpenROAD |
