@@ -116,4 +116,11 @@ streams compared equal (``PASS 20791 words equal``, 0 words at a different time)
 all 8 chains, no control output was unknown after reset, and the stricter antenna deck and the
 TopMetal2 checks found nothing.
 
-``signoff run signoff/ceb.toml --release`` on the same results is recorded in runs/runs.csv.
+Release bars and record
+-----------------------
+
+``signoff run signoff/ceb.toml --release`` on the same results printed ``SIGNOFF PASS ceb: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`` with exit status 0. A ``--record`` run beside it
+printed ``SIGNOFF PASS ceb: 29 passed`` and wrote runs/signoff.csv with no change against the copy in
+3b77155, which run eco_1_1 had recorded. The signoff command does not judge the proof, so these runs
+do not make the design releasable on their own.
