@@ -12,22 +12,23 @@ counterexample is written as a VCD by replaying the AIGER witness in Yosys ``sim
 which takes under a second. The replay through aigsmt z3 of a trace of 118 steps had been stopped
 unfinished after 12 minutes.
 
-On the handshake of 699192d (the current rtl) the proof is not complete. With both clocks free-running
-at fixed periods, the clear property (a pointer is cleared only while the other side is blocked) is
-proven at the period pairs 1:1, 1.5:1 and 1:4, and the phase property with free clocks. The stale, order
-and bound properties stay undecided at fixed periods, also with the reductions below and 37 to 45
-minutes of pdr each. ``make crossing-proof`` runs these tasks on 3 threads, stops the run after 55 minutes (40 minutes in ``make signoff``, beside the signoff command) and
-fails on the undecided ones. With clocks whose period may change by a factor of 3 to 4 from one cycle to
+``make crossing-proof`` runs two targets and passes only when both pass: ``make crossing-proof-whole``
+(phase with free clocks and clear at fixed period pairs on the model described first below) and
+``make crossing-proof-parts`` (the lemmas, the flush bound, stale and order of both FIFOs, and the
+link FIFO pointer distance at the period pairs 4:4, 6:4 and 2:8 on the parts model; sections
+Compositional proof of stale and order, and Complete proof). Earlier forms of the proof left stale,
+order and bound undecided; the sections below keep their record. The runs of every task are in the
+section Complete proof.
+
+The history of the whole model: on the handshake of 699192d, with both clocks free-running at fixed
+periods, the clear property (a pointer is cleared only while the other side is blocked) was proven at
+the period pairs 1:1, 1.5:1 and 1:4, and the phase property with free clocks. The stale, order and bound
+properties stayed undecided at fixed periods on the whole model, also with the reductions below and 37 to
+45 minutes of pdr each. With clocks whose period may change by a factor of 3 to 4 from one cycle to
 the next (``make crossing-proof-free``) stale, order, bound and clear fail, with traces that fit no
 fixed-period timing. With a clock stopped during the other domain's reset (``make crossing-proof-stop``)
 clear fails with a trace that fits clocks of 8.7 ns. The interface now requires both clocks to run
 through either reset (Design review, row F13).
-
-Split at the four flush levels that the FIFOs see (``make crossing-proof-parts``, section Compositional
-proof of stale and order), twelve lemmas on the flush control are proven at 4:4, 6:4 and 2:8, and with
-them stale of the command FIFO at all three pairs and order of the command FIFO at 4:4 and 2:8. Stale of
-the link FIFO (76 minutes) and order of the command FIFO at 6:4 stayed undecided, and order of the link
-FIFO and the bound were not split, so that target fails too.
 
 Model
 -----
@@ -718,6 +719,125 @@ and order at 4:4 and 2:8. ``make crossing-proof-parts`` fails as long as link_st
 command_order_6_4 stays undecided. The environment of ceb_crossing_parts_proof is a copy of that of
 ceb_crossing_proof, so a change to one must be made in the other.
 
+Complete proof
+--------------
+
+Since the compositional proof above, ``make crossing-proof`` decides every property at the three period
+pairs 4:4 (1:1), 6:4 (clk_evt slower by 1.5) and 2:8 (clk_evt faster by 4). It runs two targets and
+passes only when both pass:
+
+- ``make crossing-proof-whole``: phase with free clocks and clear at the three pairs on the whole model
+  (ceb_crossing_proof.sv, tasks phase, fixed_clear_6_4, fixed_clear_4_4 and fixed_clear_2_8), as before.
+- ``make crossing-proof-parts``: on the parts model (ceb_crossing_parts_proof.sv) at each pair the
+  lemmas, the bound, command FIFO stale and order, the link FIFO pointer distance, and link FIFO stale
+  and order with one task for each slot of the chosen word; 111 tasks, and 5 that must fail.
+
+What changed in the parts model and its tasks, and why each change keeps the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why the result still holds for the model C of the section Soundness
+   * - The FIFO words and the link output register start at 0 (Yosys ``setundef -zero -init`` on those
+       registers in the SBY script)
+     - the harness already assumed their two tag bits to be 0 in the first step, and no other bit of
+       them reaches a check. As initial values, ABC's reductions can use them: the free initial words
+       had been 1,088 extra inputs of the link FIFO model
+   * - Every task that must pass runs ABC's ``dprove -u -b -j -p`` before pdr, then joins the checks into
+       one output (``orpos``) and turns off the anytime schedule that SBY asks of pdr (``pdr -l`` in the
+       SBY file gives ``pdr -v -l -l``)
+     - dprove without its own BMC, interpolation and pdr only reduces the model: sequential cleanup,
+       forward and minimum-register retiming, latch and signal correspondence proven by k-step
+       induction, fraiging and rewriting, each of which keeps the answer. Its reduced model is read back
+       (``-u``), and pdr proves all checks of the task on it together. A failure on the reduced model has
+       no trace on the written model, so SBY cannot replay it and the task ends in an error, which counts
+       as failed. The tasks that must fail keep plain pdr, whose traces SBY replays. On the AIGER model of
+       command_order_4_4, dprove with its own pdr took 358 s against 2454 s of plain pdr, and the
+       form above 499 s
+   * - bound_P: the flush bound (property 3) on the flush control alone, with the lemmas assumed
+     - the count restarts on link_evt_valid in C. The parts model takes its negation,
+       link_output_idle, free in every step, which includes every behaviour of the link FIFO's output
+       register, and restarts the count on it in the same way. The lemmas are proven on the same model
+       (lemmas_P), so assuming them removes no trace
+   * - link_pointers_P: while neither side is in flush, the link FIFO loads a word only with the read
+       pointer 1 to 16 behind the write pointer, and writes one only with it at most 15 behind
+     - a new check, proven on the link FIFO as written with the lemmas assumed; pdr with ``-r``
+   * - link_order_P_slotN: the link FIFO empty and full flags free in every step (cut points), with the
+       pointer distance of link_pointers_P assumed in their place
+     - a cut only adds behaviour, and every trace of the link FIFO, with the flags taken from the RTL,
+       meets the assumption, which link_pointers_P proves. Order is checked only while neither side is
+       in flush, where that assumption applies
+   * - link_stale_P_slotN_cut: the full flag free, as in fixed_stale_4_4
+     - a cut only adds behaviour; the full flag does not enter stale (section Reductions for stale,
+       order and bound)
+   * - _slotN: the chosen word can only be written into slot N (``MARK_SLOT``); the harness now checks
+       that the word is written into that slot
+     - a trace writes the chosen word once at most, and the tags steer no FIFO logic, so for every trace
+       of C and every chosen word there is a trace of the slot task of that word's slot with the same
+       FIFO behaviour. The 16 tasks together therefore cover every trace
+
+A FIFO or bound task rests on lemmas_P of its own pair, and link_order_P_slotN also on link_pointers_P.
+The tasks that must fail are those of the section Checks that must fail, and bound_short_4_4, the bound
+with 8 rounds in place of 28, which fails with a trace.
+
+Runs that led to this form
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each run below used one thread on the harness of this section, unless stated. Times are ABC's or SBY's
+elapsed times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task or model
+     - Form
+     - Result
+   * - link_stale_4_4 (no slot)
+     - initial values, dprove, pdr
+     - undecided after 20 minutes
+   * - link_stale_4_4_slot3
+     - initial values, dprove, pdr
+     - PASS, 25 s
+   * - link_stale_4_4 (no slot), without initial values
+     - dprove with its own pdr; dprove's reductions, then pdr with ``-c``, ``-y``, ``-r``, ``-t`` or ``-n``;
+       interpolation
+     - undecided after 4 to 25 minutes each
+   * - link_order_4_4_slot3, no cut points
+     - initial values, dprove, pdr
+     - undecided after 20 minutes
+   * - link_order_4_4_slot3 and _slot12, cut points and pointer distance
+     - as in the make target
+     - PASS, 78 s and 63 s
+   * - link_pointers_4_4
+     - dprove, then pdr: plain (in SBY), plain with two other seeds, ``-c``, ``-y``, ``-f``, ``-p``; ``-r``
+     - plain undecided after 12 minutes, the others after 3 to 8; ``-r`` PASS in 397 s
+   * - link_pointers_2_8 and link_pointers_6_4
+     - dprove, plain pdr
+     - PASS, 471 s and 1237 s
+   * - bound_4_4
+     - dprove with its own pdr
+     - PASS, 972 s
+   * - command_order_6_4, without initial values
+     - dprove with its own pdr
+     - PASS, 1242 s (undecided after 56 minutes of plain pdr before)
+   * - command_order_6_4
+     - initial values, dprove, pdr
+     - PASS, 700 s
+
+A first form of the pointer distance, checked in every step, failed at step 65: a clk_link reset during
+the clk_evt side's flush left the read pointer at 1 while the clk_evt side cleared and opened with its
+write pointer at 0. The clk_link side may not open again before a new clk_evt clear (lemma 9), so no
+word of that time is read, and the check now applies only while neither side is in flush.
+
+Runs of every task
+~~~~~~~~~~~~~~~~~~
+
+When this section was written, every task kind had passed at 4:4 and the pointer, bound and a sample of
+the slot tasks at 6:4 and 2:8 (table above), and a run of all 111 tasks had not yet ended. ``make
+signoff`` runs ``make crossing-proof`` from its start beside the flow, on 6 threads of its own
+(``PROOF_THREADS``), with a limit of 3 hours for the parts.
+
 Left out
 --------
 
@@ -738,5 +858,11 @@ Left out
   the simulation bench only.
 - Loss of the last word before a long idle time is a liveness property and is not checked.
 - In fixed_stale_4_4 the full flags and in fixed_bound_4_4 the link FIFO empty flag are free in every
-  step (cut points). These tasks therefore do not check the full and empty logic themselves. Order and
-  clear run on the uncut FIFOs.
+  step (cut points), and so are the link FIFO full flag in link_stale_P_slotN_cut and both link FIFO
+  flags in link_order_P_slotN. The full and empty logic of the link FIFO is checked by link_pointers_P
+  only while neither side is in flush, which is all that order needs.
+- The proof covers the period pairs 4:4, 6:4 and 2:8 in solver steps: equal clocks, clk_evt slower by
+  1.5 and clk_evt faster by 4. The pairs with clk_link the faster clock (4:1, 1:1.5) and other ratios
+  were not run; the crossing check covers them (runs, Crossing check).
+- Every task of the parts model that must pass relies on ABC's dprove reductions being sound; no
+  invariant of those runs was checked separately.

@@ -34,9 +34,39 @@ no_clock_path_slew_limit() {
   echo "no SDC sets set_max_transition -clock_path"
 }
 
+# each job beside the other steps writes its own run time, since it is waited for only at the end
+beside() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  echo $((SECONDS - start)) > "$out/$name.seconds"
+  return $status
+}
+
+# the proof of the flush handshake needs no layout, so it runs from the start beside the flow on
+# PROOF_THREADS threads of its own; its result is reported at the end, and on an early stop too
+proof_threads=${PROOF_THREADS:-6}
+beside crossing_proof make --no-print-directory crossing-proof CROSSING_PROOF_THREADS="$proof_threads" \
+  CROSSING_PARTS_THREADS="$proof_threads" &
+proof_pid=$!
+
+report_proof() {
+  if wait "$proof_pid"; then
+    status=pass
+  else
+    status=FAIL
+    failed=1
+  fi
+  printf '%-20s %6d s  %s\n' crossing_proof "$(cat "$out/crossing_proof.seconds")" "$status" | tee -a "$out/summary.txt"
+  grep -h "^crossing-proof" "$out/crossing_proof.log" | tee -a "$out/summary.txt"
+}
+
 step flow make --no-print-directory flow-final FLOW_CORES="$threads"
 if [ ! -f "$base/6_final.odb" ] || [ ! -f "$base/6_final.gds" ]; then
   echo "no routed database or GDS, so nothing else can run" | tee -a "$out/summary.txt"
+  report_proof
   exit 1
 fi
 
@@ -51,6 +81,7 @@ step parasitics_eco signoff run "$out/ceb_eco.toml" --only parasitics --out buil
 step eco2 make --no-print-directory flow-eco ECO_FROM=eco ECO_VARIANT=eco2 FLOW_CORES="$threads"
 if [ ! -f "$results/6_final.odb" ] || [ ! -f "$results/6_final.gds" ]; then
   echo "no final database or GDS after the ECO, so nothing else can run" | tee -a "$out/summary.txt"
+  report_proof
   exit 1
 fi
 step layout_picture make --no-print-directory flow-layout-picture FLOW_FINAL="$results/6_final.odb"
@@ -58,24 +89,9 @@ step layout_picture make --no-print-directory flow-layout-picture FLOW_FINAL="$r
 # the signoff command runs on most of the threads while the own checks, which need one or two
 # each, run beside it; its summary line is written once both are done
 signoff_threads=$(( threads > 4 ? threads - 2 : threads ))
-# each job beside the own checks writes its own run time, since it is waited for only at the end
-beside() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  "$@" > "$out/$name.log" 2>&1
-  local status=$?
-  echo $((SECONDS - start)) > "$out/$name.seconds"
-  return $status
-}
 
 beside signoff signoff run signoff/ceb.toml --out build/signoff/ceb -j "$signoff_threads" &
 signoff_pid=$!
-
-# the proof of the flush handshake needs no layout and runs beside them as well, for about as long
-# as the signoff command takes
-beside crossing_proof make --no-print-directory crossing-proof CROSSING_PROOF_THREADS=3 CROSSING_PROOF_TIMEOUT=2400 &
-proof_pid=$!
 
 # targets that the command doesn't measure
 step layout_targets make --no-print-directory flow-layout-check FLOW_FINAL="$results/6_final.odb"
@@ -96,13 +112,7 @@ step reference_synth make --no-print-directory reference-synth
 step reference_bench make --no-print-directory reference-bench IHP_NETLIST="$results/6_final.v"
 step reference_compare make --no-print-directory reference-compare IHP_NETLIST="$results/6_final.v"
 
-if wait "$proof_pid"; then
-  status=pass
-else
-  status=FAIL
-  failed=1
-fi
-printf '%-20s %6d s  %s\n' crossing_proof "$(cat "$out/crossing_proof.seconds")" "$status" | tee -a "$out/summary.txt"
+report_proof
 
 if wait "$signoff_pid"; then
   status=pass

@@ -3,6 +3,9 @@ module ceb_crossing_parts #(
   parameter logic [2:0] CHECKS = 3'b011,
   parameter int OPEN_EDGES = 3,
   parameter int MARK_SLOT = -1,
+  parameter int POINTERS = 0,
+  parameter bit CHECK_BOUND = 0,
+  parameter int FLUSH_BOUND = 28,
   parameter int EVT_PERIOD = 4,
   parameter int LINK_PERIOD = 4
 ) (
@@ -32,6 +35,9 @@ module ceb_crossing_parts #(
     .CHECKS      (CHECKS),
     .OPEN_EDGES  (OPEN_EDGES),
     .MARK_SLOT   (MARK_SLOT),
+    .POINTERS    (POINTERS),
+    .CHECK_BOUND (CHECK_BOUND),
+    .FLUSH_BOUND (FLUSH_BOUND),
     .EVT_PERIOD  (EVT_PERIOD),
     .LINK_PERIOD (LINK_PERIOD)
   ) ceb_crossing_proof (

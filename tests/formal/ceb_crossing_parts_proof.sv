@@ -5,6 +5,9 @@ module ceb_crossing_parts_proof
   parameter logic [2:0] CHECKS = 3'b011,
   parameter int OPEN_EDGES = 3,
   parameter int MARK_SLOT = -1,
+  parameter int POINTERS = 0,
+  parameter bit CHECK_BOUND = 0,
+  parameter int FLUSH_BOUND = 28,
   parameter int RATIO_EDGES = 4,
   parameter int EVT_PERIOD = 4,
   parameter int LINK_PERIOD = 4,
@@ -152,7 +155,7 @@ module ceb_crossing_parts_proof
   end
 
   ceb_flush_lemmas #(
-    .ASSUME     (PART != 0),
+    .ASSUME     (PART != 0 || CHECK_BOUND),
     .OPEN_EDGES (OPEN_EDGES)
   ) u_lemmas (
     .formal_clock      (formal_clock),
@@ -237,6 +240,57 @@ module ceb_crossing_parts_proof
     link_reset_n_previous <= link_reset_n;
   end
 
+  // flush length, as property 3 of ceb_crossing_proof, on the flush control
+  // alone (PART 0 with CHECK_BOUND). the lemmas, proven on the same model by
+  // the lemma tasks, are assumed there. the free link_output_idle stands for
+  // the link FIFO's output register: it can do all that the register does,
+  // and the count restarts on it exactly as on link_evt_valid there.
+  // both sides leave the flush within FLUSH_BOUND rounds after the later
+  // release and the transfer of a held word. a round ends at the first step
+  // by which both clocks have had an edge, so it is at least one period of
+  // the slower clock. the count restarts while a reset is asserted, in the
+  // step of a release and while a word is presented on the link.
+  if (PART == 0 && CHECK_BOUND) begin : gen_bound
+    logic link_valid;
+    logic link_valid_previous = 1'b0;
+    logic flush_count_hold;
+    logic evt_ticked = 1'b0;
+    logic link_ticked = 1'b0;
+    logic round_done;
+    logic [5:0] flush_rounds = '0;
+
+    assign link_valid = !free_output_idle;
+    assign flush_count_hold = !rst_evt_n || !rst_link_n || !rst_evt_previous || !rst_link_previous
+                            || link_valid || link_valid_previous;
+    assign round_done = (evt_ticked || evt_edge) && (link_ticked || link_edge);
+
+    // not checked in a step that restarts the count, because the count read
+    // there still belongs to the time before a new reset
+    always_comb begin
+      if (armed && flushing && !flush_count_hold) begin
+        assert (flush_rounds <= 6'(FLUSH_BOUND));
+      end
+    end
+
+    always_ff @(posedge formal_clock) begin
+      link_valid_previous <= link_valid;
+      if (flush_count_hold) begin
+        flush_rounds <= '0;
+        evt_ticked <= 1'b0;
+        link_ticked <= 1'b0;
+      end else if (round_done) begin
+        if (flush_rounds <= 6'(FLUSH_BOUND)) begin
+          flush_rounds <= flush_rounds + 6'd1;
+        end
+        evt_ticked <= 1'b0;
+        link_ticked <= 1'b0;
+      end else begin
+        evt_ticked <= evt_ticked || evt_edge;
+        link_ticked <= link_ticked || link_edge;
+      end
+    end
+  end
+
   // link FIFO and its checks, as in ceb_crossing_proof
   if (PART == 1) begin : gen_link
     logic [WORD_BITS-1:0] write_data;
@@ -270,6 +324,37 @@ module ceb_crossing_parts_proof
     defparam u_link_fifo.u_read_pointer_sync.CROSSING_STEPS = CROSSING_STEPS;
     defparam u_link_fifo.u_write_pointer_sync.CROSSING_STEPS = CROSSING_STEPS;
 
+    // pointer distance
+    // while neither side is in flush, a word is loaded only when the read
+    // pointer is behind the write pointer by 1 to 16, and written only when
+    // it is behind by at most 15. in a flush of one side the pointers need
+    // not agree: a side that was reset while the other stayed in flush opens
+    // only after a new clear of the other side. POINTERS 1 proves this on
+    // the FIFO as written. POINTERS 2 assumes it in place of the empty and
+    // full flags, which the task cuts free, so that order is proven without
+    // the pointer synchronizers; order is checked only while neither side
+    // is in flush, and its result stands with the POINTERS 1 task of the
+    // same period pair proven.
+    logic [$clog2(LINK_FIFO_DEPTH):0] pointer_distance;
+    logic both_open;
+    logic [1:0] pointer_checks;
+
+    assign pointer_distance = u_link_fifo.write_pointer - u_link_fifo.read_pointer;
+    assign both_open = !evt_flush_active && !link_flush_active;
+    assign pointer_checks[0] = !both_open || !u_link_fifo.load
+                               || (pointer_distance != '0 && pointer_distance <= LINK_FIFO_DEPTH);
+    assign pointer_checks[1] = !both_open || !u_link_fifo.write_fire || pointer_distance < LINK_FIFO_DEPTH;
+
+    always_comb begin
+      if (POINTERS == 1 && armed) begin
+        assert (pointer_checks[0]);
+        assert (pointer_checks[1]);
+      end
+      if (POINTERS == 2 && armed) begin
+        assume (&pointer_checks);
+      end
+    end
+
     // word tags
     // bit 0 marks one chosen word, bit 1 every word written after it
     logic mark_written = 1'b0;
@@ -278,7 +363,12 @@ module ceb_crossing_parts_proof
     logic mark_protected = 1'b0;
     logic [1:0] write_tag;
 
-    assign write_tag = {mark_written, armed && link_mark_choice && !mark_written};
+    // with MARK_SLOT set, the chosen word can only be written into that slot
+    logic slot_allowed;
+
+    assign slot_allowed = MARK_SLOT < 0
+                          || u_link_fifo.write_pointer[$clog2(LINK_FIFO_DEPTH)-1:0] == $clog2(LINK_FIFO_DEPTH)'(MARK_SLOT);
+    assign write_tag = {mark_written, armed && link_mark_choice && !mark_written && slot_allowed};
     assign write_data = WORD_BITS'(write_tag);
 
     always_comb begin
@@ -310,14 +400,15 @@ module ceb_crossing_parts_proof
     assign write_event = evt_edge && write_previous;
     assign mark_write = write_event && write_tag_previous[0];
 
-    // chosen word in one slot only, where set
-    // a trace writes the chosen word once at most, so the tasks over all
-    // slots together cover every trace
+    // chosen word in one slot only, where set (slot_allowed)
+    // a trace writes the chosen word once at most, and the tags steer no
+    // FIFO logic, so the tasks over all slots together cover every trace.
+    // the check below shows that the word is written into that slot.
     logic [$clog2(LINK_FIFO_DEPTH)-1:0] slot_previous = '0;
 
     always_comb begin
       if (MARK_SLOT >= 0 && mark_write) begin
-        assume (slot_previous == MARK_SLOT);
+        assert (slot_previous == MARK_SLOT);
       end
     end
     assign read_event = link_edge && load_previous;
@@ -408,7 +499,12 @@ module ceb_crossing_parts_proof
     logic mark_protected = 1'b0;
     logic [1:0] write_tag;
 
-    assign write_tag = {mark_written, armed && command_mark_choice && !mark_written};
+    // with MARK_SLOT set, the chosen word can only be written into that slot
+    logic slot_allowed;
+
+    assign slot_allowed = MARK_SLOT < 0
+                          || u_command_fifo.write_pointer[$clog2(COMMAND_FIFO_DEPTH)-1:0] == $clog2(COMMAND_FIFO_DEPTH)'(MARK_SLOT);
+    assign write_tag = {mark_written, armed && command_mark_choice && !mark_written && slot_allowed};
     assign cmd_data = COMMAND_BITS'(write_tag);
 
     for (genvar word = 0; word < COMMAND_FIFO_DEPTH; word++) begin : gen_word
@@ -433,12 +529,13 @@ module ceb_crossing_parts_proof
     assign write_event = link_edge && write_previous;
     assign mark_write = write_event && write_tag_previous[0];
 
-    // chosen word in one slot only, where set
+    // chosen word in one slot only, where set (slot_allowed), as for the
+    // link FIFO
     logic [$clog2(COMMAND_FIFO_DEPTH)-1:0] slot_previous = '0;
 
     always_comb begin
       if (MARK_SLOT >= 0 && mark_write) begin
-        assume (slot_previous == MARK_SLOT);
+        assert (slot_previous == MARK_SLOT);
       end
     end
     assign read_event = evt_edge && read_previous;

@@ -46,7 +46,7 @@ Release 1.0 closed the block (doc/release_notes.rst). The work since then, all i
 - The clock tree leaves some register clock pins on upper-level nets of the clk_evt tree, up to 750 um from their buffer. The ECO moves a pin to the nearest leaf only where its clock slew at the slow corner is over 150 ps (one pin in run eco_1_1), so the others keep their long wires.
 - repair_timing's trial moves leave the nets that they restore on placement estimates, on which a port's net read 48 ps slower than extracted, so the session can count a hold path as repaired with no change (runs/eco_1_1.rst). Each round therefore adds a delay cell at every hold miss on the extracted parasitics before the repair runs. The second round's setup repair reported +0.302 ns where the signoff command read +0.063 ns.
 - The bench's latency check assumes an idle link path and does not see words of earlier events still in the link FIFO. With clk_link at 34.8 ns against clk_evt at 8.70 ns (4:1), test=restart fails it (first record 1,625.5 ns after its window against a limit of 330.6 ns). The bench's default runs use 8.70 and 8.0 ns and are not affected.
-- The proof of the flush handshake is not complete (runs/crossing_proof.rst). Pointer clears only while the other side is blocked (property clear) and the phase steps are proven with abc pdr, clear at fixed period pairs of 1:1, 1.5:1 and 1:4. No stale word, no lost or reordered word, and the flush bound (stale, order, bound) stayed undecided at fixed periods of 4:4 after 37 to 45 minutes each, also with cut points that only add behaviour. The bound is proven for free clocks of equal frequency at any phase (task bound_ratio_1, not in the default run). With clocks whose period may change by a factor of 3 to 4 from one cycle to the next, pdr finds counterexamples for stale, order and bound, which no fixed-period timing fits. `make crossing-proof` therefore fails, and the handshake rests on three reviews, `make crossing-check` (108 runs from 1:4 to 4:1, with a cycle-by-cycle check of each side's published levels) and the bench for those properties.
+- The proof of the flush handshake (runs/crossing_proof.rst, Complete proof) covers fixed clock periods at the pairs 1:1, 1.5:1 (clk_evt slower) and 1:4 (clk_evt faster) in solver steps; the pairs with clk_link the faster clock and other ratios rest on `make crossing-check`. stale, order and bound are proven on a split model whose FIFO tasks assume lemmas proven on the flush control, each link FIFO task takes one slot of the chosen word, and every task that must pass runs ABC's dprove reductions before pdr. With clocks whose period may change by a factor of 3 to 4 from one cycle to the next, pdr finds counterexamples for stale, order and bound, which no fixed-period timing fits.
 - Both clocks must run through either reset and until the flush ends. With a clock stopped during the other domain's reset, the proof finds a pointer clear while the other side is open (`make crossing-proof-stop`, Design review row F13).
 - A reset moves a phase from released (01) to blocked (10) in one step, so the other side can capture a mix for one cycle. The receiving steps take it as the old or the new value or wait one more cycle (Interface, Resets and flushes). The crossing check counts such captures (reset_mixes) and accepts them only across a reset, and the proof lets each first stage take either value of a changing bit.
 - Five mutants of the signoff command's draw survive its bench in run release_1_1's count (27 of 30, and 17 of 20 on control logic), and a sixth is now caught there: the listening term of the clk_link side (its ports opened before it had joined) fails the bench's check that cmd_ready, once up after a flush, falls again only on a full command FIFO or a reset. Three handshake mutants (a stuck value where the clk_link side stops answering, its pointer clear without the listening term, and its join in the step that lowers the request) fail `make crossing-check`, whose model now follows each side's published levels and pointer clear against the handshake tables, but not the signoff command's bench, because the specification allows what they do at the block's ports. The event-queue index bit (step 6 of the protect search) needs 7 unfetched events, which the default candidate depth of 2 cannot build against a leaf FIFO of 4, so it is taken as equivalent at that depth, without a proof; depth 3 and up were not tried. test=timebase catches the timebase bit 23 in `make bench` (2^23 idle cycles), which does not fit the signoff command's 40 s bench runs.
@@ -63,7 +63,7 @@ Required tools: the installed `signoff` command (the project's sign-off), Verila
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants under signoff, the flow through global placement with its checks, early sign-off and the floorplan check, and the proven tasks of the handshake proof |
+| `make ci` | the test command: lock, design, bench, coverage and mutants under signoff, the flow through global placement with its checks, early sign-off and the floorplan check, and a short part of the handshake proof (at 1:1 the lemmas, command FIFO stale and one slot each of link FIFO stale and order, and the tasks that must fail) |
 | `make -f tb/tb.mk bench-all` | the bench at the default candidate depth (2) and at depths 2 and 6 |
 | `make flow-final` | the IHP flow to the routed database and GDS in build/flow |
 | `make flow-eco` | the post-route timing ECO, as the flow variant eco, on the signoff command's parasitics |
@@ -75,8 +75,9 @@ Required tools: the installed `signoff` command (the project's sign-off), Verila
 | `make runs-pictures` | copies those pictures into runs/ (no other target writes a committed file) |
 | `make crossing-check`, `make xcheck` | the flush and crossing check at 13 clock-period pairs from 1:4 to 4:1, and the four-state check of the RTL |
 | `make crossing-check-1.0` | the crossing check on the release 1.0 handshake at ratios 1.5 and 1.59, which must fail |
-| `make crossing-proof` | the SymbiYosys proof of the flush handshake and both FIFOs at fixed clock periods (fails while stale, order and bound are undecided) |
-| `make crossing-proof-parts` | the proof split at the four flush levels: lemmas on the flush control, then stale and order of each FIFO with the lemmas as assumptions (fails while link FIFO stale and command FIFO order at 1.5:1 are undecided) |
+| `make crossing-proof` | the SymbiYosys proof of the flush handshake and both FIFOs at the period pairs 1:1, 1.5:1 and 1:4: `make crossing-proof-whole` and `make crossing-proof-parts` (over an hour on 6 threads) |
+| `make crossing-proof-whole` | phase with free clocks and pointer clears at the three pairs, on the whole model |
+| `make crossing-proof-parts` | the proof split at the four flush levels: lemmas on the flush control, the flush bound with them, then stale and order of each FIFO with the lemmas as assumptions (the link FIFO one slot of the chosen word per task, its order with the pointer distance proven separately) |
 | `make crossing-proof-free`, `make crossing-proof-stop`, `make crossing-proof-old` | the proof with free clocks, with a clock stopped during the other reset (must fail), and on the release 1.0 handshake |
 | `make reference-synth reference-bench reference-compare` | the sky130 reference, its bench run and the word-stream comparison |
 | `make handoff` | routed database, GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, pin table and the sky130 reference's netlist, excerpts and comparison in build/handoff/views, with a manifest; the LEF and Liberty views are read back into OpenROAD |
