@@ -778,6 +778,10 @@ What changed in the parts model and its tasks, and why each change keeps the res
        FIFO behaviour. The 16 tasks together therefore cover every trace
 
 A FIFO or bound task rests on lemmas_P of its own pair, and link_order_P_slotN also on link_pointers_P.
+The link_pointers tasks run three engines side by side, pdr plain, with ``-r`` and with ``-y``, each
+after the dprove reductions, and the first to end decides (table below). Each engine proves the copy
+of the reduced model that it holds; the copy that dprove also writes to sm01.aig in the task folder
+is not read back.
 The tasks that must fail are those of the section Checks that must fail, and bound_short_4_4, the bound
 with 8 rounds in place of 28, which fails with a trace.
 
@@ -810,11 +814,16 @@ elapsed times.
      - as in the make target
      - PASS, 78 s and 63 s
    * - link_pointers_4_4
-     - dprove, then pdr: plain (in SBY), plain with two other seeds, ``-c``, ``-y``, ``-f``, ``-p``; ``-r``
-     - plain undecided after 12 minutes, the others after 3 to 8; ``-r`` PASS in 397 s
+     - dprove, then pdr in 8 forms: plain (in SBY), plain with two other seeds (``-S``), ``-c``, ``-S 3 -c``,
+       ``-f``, ``-p``, ``-y``, ``-r``
+     - ``-r`` PASS in 397 s, ``-y`` PASS in 871 s; plain undecided after 12 minutes, the other forms
+       after about 18
    * - link_pointers_2_8 and link_pointers_6_4
      - dprove, plain pdr
      - PASS, 471 s and 1237 s
+   * - link_pointers_6_4
+     - dprove, ``pdr -r``, two seeds
+     - undecided after 25 minutes
    * - bound_4_4
      - dprove with its own pdr
      - PASS, 972 s
