@@ -1,6 +1,132 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 makes the reset and flush handshake between clk_evt and clk_link hold with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1, whatever the reset timing. It is built from commit 6d14740, and the commits after it add only run records and documents. The release run (run release_1_1b) was ``make signoff`` in a clean checkout of that commit, with an empty HOME and build/ a link to a new empty folder, followed by ``signoff run signoff/ceb.toml --release`` and ``--record`` on its results (runs, Run release_1_1b). signoff/pending and tb/pending were empty. The outline, floorplan, pins, power grid, constraints and flow settings are those of release 1.0, apart from the crossing entries that the new handshake's registers need in signoff/ceb.toml and constraints/ceb_crossings.sdc. Release 1.0 can still be rebuilt from its commit.
+
+Two earlier builds of the changed design did not make the release: run release_1_1 (commit ef84b00) missed hold, slew, capacitance and clock slew items and the reference bench, and run candidate_1_1 (commit 3b77155) signed off but left the proof undecided (runs, Run release_1_1 and Run candidate_1_1).
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change
+   * - ceb_flush_control
+     - the fixed settle count after a reset is replaced by a reset handshake (request, confirm and active-low acknowledge) through the same synchronizers as the flush phase, now five bits each way; the answering side stays blocked until it sees the confirm (Interface, Resets and flushes)
+   * - crossing constraints and sign-off configuration
+     - the crossing bound of half the shorter period covers the new levels through the same synchronizer pins; the signoff configuration names the new registers as synchronized crossings
+   * - top-level testbench
+     - test=restart writes a start while the matcher still waits on a wide window with the back end empty; the flush-length checks use 28 cycles of the slower clock; the history read of channel 4 in test=history waits until the take of the record that it reads is as old as the bench's write guard allows (it raced a write at a clk_evt period of 12.5 ns); cmd_ready, once up after a flush, may fall again only on a full command FIFO or a reset
+   * - crossing check
+     - 13 period pairs from 1:4 to 4:1 with sweeps of each reset, both, and a second reset across a flush; every capture checked bit by bit, and each side's published levels and pointer clear checked every cycle against the handshake tables; ``make crossing-check-1.0`` keeps the record of the 1.0 fault
+   * - proof
+     - ``make crossing-proof`` (SymbiYosys, abc pdr): phase with free clocks and pointer clears on the whole model, then, split at the four flush levels, twelve lemmas on the flush control, the flush bound with them, and stale and order of each FIFO with the lemmas in place of the flush control, at fixed periods of 1:1, 1.5:1 and 1:4; the link FIFO one slot of the chosen word per task, its order on the pointer distance proven separately, and every task after ABC's dprove reductions (runs, Crossing proof). ``make signoff`` runs it from its start beside the flow
+   * - ECO
+     - each round reads the constraints again on its own layout, buffers drivers that have no stronger size (one-size gates, SRAM read-data pins), moves register clock pins over the clock slew limit to the nearest leaf of their tree, and adds a delay cell at each hold miss before the repair (runs, Run eco_1_1)
+   * - build
+     - ``make signoff`` writes only under build/, so its hand-off manifest names a clean commit; ``make runs-pictures`` copies the pictures into runs/; the own checks run beside the signoff command and the proof beside the whole run
+
+The changes that chip integration sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - minimum length of rst_evt_n
+     - 2 clk_evt cycles
+     - 2 clk_evt cycles, no clk_link cycles
+   * - minimum length of rst_link_n
+     - 2 clk_link cycles
+     - 2 clk_link cycles, no clk_evt cycles
+   * - clock ratio for resets and flushes
+     - slower period at most 1.33 times the faster
+     - any ratio from 1:4 to 4:1, either clock at or below its specified frequency; both clocks running through either reset
+   * - flush length after the later release
+     - at most 12 cycles of the slower clock
+     - at most 28 cycles of the slower clock
+   * - ports, pins, outline and power grid
+     - as delivered
+     - unchanged
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result in run release_1_1b
+   * - ``make signoff``
+     - ``make signoff exit status 0``; every own check passed
+   * - signoff command, modes func and shift, slow, typical and fast
+     - ``SIGNOFF PASS ceb: 30 passed``, the record 18 of 18
+   * - signoff command with --release
+     - ``SIGNOFF PASS ceb: 30 passed``, exit status 0; ``--record`` printed ``SIGNOFF PASS ceb: 29 passed`` (the record not applicable there) and rewrote runs/signoff.csv with no change
+   * - handshake proof
+     - ``crossing-proof PASS: whole model PASS, parts PASS``; 4 tasks on the whole model, 111 on the parts and 5 that must fail and do
+   * - crossing check
+     - 108 of 108 runs at 13 period pairs from 1:4 to 4:1; longest flush 25.47 cycles of the slower clock
+   * - sky130 reference
+     - 38,247 logic cells; 12 of 12 bench runs at 12.5 ns on both netlists; 20,791 of 20,791 workload words equal to the final IHP netlist
+   * - scan shift, four-state reset, layout targets, TopMetal2, stricter antenna deck, four-state RTL check
+     - pass
+   * - hand-off views
+     - written, manifest ``built from commit 6d147404572e5263306a96c5156425708a86d5b1``
+
+Figures that moved against release 1.0 (run release_1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup at slow
+     - +0.019 ns, candidate queue 6 head to ingress 6 busy
+     - +0.063 ns, candidate queue 5 head to ingress 7 busy; the rebuild met setup on that kind of path, so nothing was changed there
+   * - hold at fast
+     - +0.050 ns
+     - +0.050 ns
+   * - worst slew, worst capacitance
+     - 0.588 ns against 0.595 ns, 284.7 fF against 300 fF
+     - 0.570 ns against 0.595 ns at an SRAM address pin, 62.86 fF against 64 fF at an SRAM read-data pin
+   * - clock slew at typical
+     - within 150 ps
+     - 96.9 ps
+   * - power on the workload's activity, typical
+     - 56.47 mW
+     - 56.91 mW
+   * - static IR drop
+     - 0.10% VDD, 0.15% VSS
+     - 0.12% VDD, 0.13% VSS
+   * - wire length
+     - 3,981,910 um
+     - 3,928,705 um
+   * - mutants on control logic
+     - 17 of 20
+     - 18 of 20
+   * - flush length after the later release
+     - at most 12 cycles of the slower clock
+     - at most 28 cycles of the slower clock (25.47 in the crossing check)
+   * - workload words compared with the sky130 reference
+     - 20,802
+     - 20,791, all equal
+
+Not checked
+~~~~~~~~~~~
+
+* The proof runs at fixed period pairs of 1:1, 1.5:1 (clk_evt slower) and 1:4 (clk_evt faster) in solver steps. The pairs with clk_link the faster clock and other ratios rest on ``make crossing-check``. The proof leaves out clock stops, which the interface forbids during a reset and flush, and the other items of runs, Crossing proof, Left out.
+* Every proof task that must pass runs ABC's dprove reductions before pdr; no invariant of those runs was checked separately.
+* The netlist-level crossing of the new levels is checked by the signoff command's structural crossing check only.
+* The other items of release 1.0's Not checked still stand, apart from its clock-ratio limit, which the interface no longer has.
+
 Release 1.0
 -----------
 
@@ -81,54 +207,3 @@ Not checked
 * The sky130 reference is a synthesized netlist that is never placed. Its SRAM has only a typical view, which also stands in at the slow corner, so every reference timing figure through an SRAM pin is an estimate, and the reference's timing is not a target.
 * The timing views are abstract models without on-chip variation derates, and their SPEF files come from the kit's one set of extraction rules.
 * The clock-ratio limit of the flush handshake is checked only by simulation at the periods that ``make crossing-check`` runs.
-
-After release 1.0
------------------
-
-The reset and flush handshake between clk_evt and clk_link was reworked so that it holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1, whatever the reset timing. These changes are not released. The first ``make signoff`` of the changed design (run release_1_1, commit ef84b00) did not sign off: hold at the fast corner, slew and capacitance on a few pins and clock slew at typical failed, and the sky130 reference bench failed test=history at 12.5 ns (runs, Run release_1_1). After the ECO and testbench changes below, ``make signoff`` of commit 3b77155 (run candidate_1_1) signed the layout off, with 30 checks passed, and every own check passed except the proof of the handshake, whose stale, order and bound properties are not all decided (runs, Run candidate_1_1 and Crossing proof). Release 1.0 stays the delivered version, and it can be rebuilt from its commit.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Change
-   * - ceb_flush_control
-     - the fixed settle count after a reset is replaced by a reset handshake (request, confirm and active-low acknowledge) through the same synchronizers as the flush phase, now five bits each way; the answering side stays blocked until it sees the confirm (Interface, Resets and flushes)
-   * - crossing constraints and sign-off configuration
-     - the crossing bound of half the shorter period covers the new levels through the same synchronizer pins; the signoff configuration names the new registers as synchronized crossings
-   * - top-level testbench
-     - test=restart writes a start while the matcher still waits on a wide window with the back end empty; the flush-length checks use 28 cycles of the slower clock; the history read of channel 4 in test=history waits until the take of the record that it reads is as old as the bench's write guard allows (it raced a write at a clk_evt period of 12.5 ns); cmd_ready, once up after a flush, may fall again only on a full command FIFO or a reset
-   * - crossing check
-     - 13 period pairs from 1:4 to 4:1 with sweeps of each reset, both, and a second reset across a flush; every capture checked bit by bit, and each side's published levels and pointer clear checked every cycle against the handshake tables; ``make crossing-check-1.0`` keeps the record of the 1.0 fault
-   * - proof
-     - ``make crossing-proof`` (SymbiYosys, abc pdr) of the handshake and both FIFOs, and ``make crossing-proof-parts``, which proves lemmas on the flush control and then each FIFO with the lemmas as assumptions
-   * - ECO
-     - each round reads the constraints again on its own layout, buffers drivers that have no stronger size (one-size gates, SRAM read-data pins), moves register clock pins over the clock slew limit to the nearest leaf of their tree, and adds a delay cell at each hold miss before the repair (runs, Run eco_1_1)
-   * - build
-     - ``make signoff`` writes only under build/; ``make runs-pictures`` copies the pictures into runs/, and the own checks run beside the signoff command
-
-The changes that chip integration will see:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Release 1.0
-     - After the change
-   * - minimum length of rst_evt_n
-     - 2 clk_evt cycles
-     - 2 clk_evt cycles, no clk_link cycles
-   * - minimum length of rst_link_n
-     - 2 clk_link cycles
-     - 2 clk_link cycles, no clk_evt cycles
-   * - clock ratio for resets and flushes
-     - slower period at most 1.33 times the faster
-     - any ratio from 1:4 to 4:1, either clock at or below its specified frequency; both clocks running through either reset
-   * - flush length after the later release
-     - at most 12 cycles of the slower clock
-     - at most 28 cycles of the slower clock
-   * - ports, pins, outline and power grid
-     - as delivered
-     - unchanged
-
-Not checked for these changes: the netlist-level crossing of the new levels beyond the signoff command's structural check, and the proof of stale for the link FIFO, of order at every period pair and of the flush bound.

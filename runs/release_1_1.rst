@@ -1,5 +1,128 @@
-Run release_1_1: make signoff of the release 1.1 candidate
-==========================================================
+Run release_1_1b: the release run of release 1.1
+=================================================
+
+Run release_1_1b is ``make signoff`` of commit 6d14740 in a fresh clone under /work, with an empty HOME,
+THREADS=8 and build/ a link to a new empty folder, followed by ``signoff run signoff/ceb.toml --release``
+and ``signoff run signoff/ceb.toml --record`` on its results. Release 1.1 is built from that commit. It
+carries the reworked flush handshake, the ECO rounds and testbench of run candidate_1_1 and the complete
+proof (runs, Crossing proof, Complete proof), which ``make signoff`` now starts beside the flow on 6
+threads of its own. The outline, floorplan, pins, power grid, constraints and flow settings are those of
+release 1.0, apart from the crossing entries of the new handshake's registers in signoff/ceb.toml and
+constraints/ceb_crossings.sdc. signoff/pending and tb/pending were empty.
+
+The run started at 18:59 UTC and ended at 21:10. Its summary (build/signoff_all/summary.txt) and the
+status that it printed::
+
+   flow                   3769 s  pass
+   parasitics_base          68 s  pass
+   eco                    1010 s  pass
+   parasitics_eco           74 s  pass
+   eco2                   1005 s  pass
+   layout_picture            3 s  pass
+   layout_targets            4 s  pass
+   clock_slew                0 s  pass
+   topmetal2                 4 s  pass
+   antenna_strict          619 s  pass
+   scan_shift               76 s  pass
+   reset_xcheck              8 s  pass
+   crossing_check          489 s  pass
+   xcheck                    4 s  pass
+   reference_synth          71 s  pass
+   reference_bench         510 s  pass
+   reference_compare         6 s  pass
+   crossing_proof         5682 s  pass
+   crossing-proof-whole on rtl, tasks phase fixed_clear_6_4 fixed_clear_4_4 fixed_clear_2_8
+   crossing-proof-whole PASS, 4 of 4 proven, 586 s
+   crossing-proof-parts on rtl, 111 tasks to prove at pairs 6_4 4_4 2_8, expected to fail command_reach_4_4 link_reach_4_4 command_open2_4_4 lemmas_open4_4_4 bound_short_4_4
+   crossing-proof-parts PASS, 116 of 116 as expected, 5095 s
+   crossing-proof PASS: whole model PASS, parts PASS
+   signoff                1679 s  pass
+   SIGNOFF PASS ceb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   handoff                 163 s  pass
+   make signoff exit status 0
+
+After the run the clone had no change against 6d14740, and the hand-off manifest reads ``built from
+commit 6d147404572e5263306a96c5156425708a86d5b1``.
+
+``signoff run signoff/ceb.toml --release`` on the run's results printed ``SIGNOFF PASS ceb: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`` and exited with status 0. ``signoff run
+signoff/ceb.toml --record``, run beside it on the same results, printed ``SIGNOFF PASS ceb: 29 passed;
+not applicable: frozen, rebuilt, levels, faults, record``, exited with status 0 and rewrote
+runs/signoff.csv with no change, so the clone still had no change afterwards. Each took about 26
+minutes on 7 threads.
+
+Two earlier starts of this run were stopped by hand. The first, on commit ceacca0, after 2 minutes, to
+let the link FIFO pointer tasks run three forms of pdr side by side (commit ffc4d82). The second, on
+ffc4d82, after 57 minutes: its proof had proven the three pointer tasks, but SBY started no further
+task for 14 minutes while four of the engines that it had stopped stayed as zombie processes. Commit
+6d14740 runs each pointer task in the one form that proved it there (runs, Crossing proof, Complete
+proof).
+
+Layout and sign-off
+-------------------
+
+The flow, both ECO rounds and the signoff command gave the same layout as run candidate_1_1: the final
+database 6_final.odb and netlist 6_final.v are byte for byte those of that run, and of the 93 figures
+in the signoff command's report only the RTL simulation time differs (8.77 s against 8.46 s). The ECO
+rounds, the binding paths and the figures of runs, Run candidate_1_1 therefore hold for this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (release_1)
+     - release_1_1b
+   * - setup at slow, func
+     - +0.019 ns (candidate queue 6 head to ingress 6 busy)
+     - +0.063 ns (candidate queue 5 head to ingress 7 busy)
+   * - hold at fast and slow
+     - +0.050 ns at fast
+     - +0.050 ns at fast, +0.081 ns at slow
+   * - slew and capacitance
+     - 0 pins over
+     - 0 pins over
+   * - clock slew at typical
+     - within 150 ps
+     - 96.9 ps
+   * - power on the workload, typical
+     - 56.47 mW
+     - 56.91 mW (clock network 31.79 mW)
+   * - static IR drop
+     - 0.10% VDD, 0.15% VSS
+     - 0.128% worst rail (1.54 mV)
+   * - wire length
+     - 3,981,910 um
+     - 3,928,705 um
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean, 0 router violations
+   * - mutants, coverage
+     - 27 of 30, control 17 of 20
+     - 27 of 30, control 18 of 20; 100% lines, 98.9% branches
+   * - record
+     - within 2%
+     - 18 of 18 items within their limits
+
+The setup path that release 1.0 passed by 0.019 ns (candidate queue head to ingress busy) still binds in
+the same form, between queue 5 and ingress 7, with 0.063 ns after the ECO rounds; the rebuild did not
+miss setup there, so no change was made to it.
+
+Own checks
+----------
+
+- Proof: ``crossing-proof-whole PASS, 4 of 4 proven, 586 s``, ``crossing-proof-parts PASS, 116 of 116
+  as expected, 5095 s`` and ``crossing-proof PASS: whole model PASS, parts PASS`` (runs, Crossing proof,
+  Runs of every task).
+- Crossing check: ``crossing-check PASS, 108 of 108 runs finished, 489 s``; the longest flush was 25.47
+  cycles of the slower clock against the limit of 28.
+- sky130 reference: 38,247 logic cells; ``12 of 12 runs passed at a clk_evt period of 12.5 ns`` on the
+  IHP netlist and on the sky130 netlist; ``PASS 20791 words equal``, 0 words at a different time.
+- Scan shift through the 8 chains, the four-state reset simulation, the layout targets, TopMetal2, the
+  stricter antenna deck and the four-state RTL check passed, as in the summary.
+
+
+Run release_1_1: make signoff of the first release 1.1 candidate
+================================================================
 
 Run release_1_1 is ``make signoff`` of commit ef84b00 in a fresh clone, with an empty HOME, THREADS=8
 and build/ a link to a new empty folder. It is the first build of the reworked flush handshake

@@ -2,42 +2,42 @@
 
 ALCESTER-CEB is the coincidence-window event builder of an eight-channel spectroscopy digitizer. It stamps each front-end hit with a coarse time, keeps it in that channel's 512 x 32 SRAM buffer, decides one candidate per clk_evt cycle against a programmable coincidence window with majority, required and veto masks, merges accepted events into timestamp order and sends them as 64-bit words to the readout link through an asynchronous FIFO. Configuration and read-backs travel in-band on the link. The block is implemented flat on IHP SG13G2 at 115 MHz, and the same RTL is synthesized on sky130hd at 80 MHz as a reference.
 
-![routed layout after the timing ECO, run candidate_1_1](runs/layout.png)
+![routed layout after the timing ECO, run release_1_1b](runs/layout.png)
 
-**Release 1.0** (built from commit 95a4fa8, recorded in 3c43d62) is the released version and signs off (runs/release_1.rst, doc/release_notes.rst). Since then the reset and flush handshake between clk_evt and clk_link has been reworked so that it holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1, whatever the reset timing (Interface, Resets and flushes; Design review, rows F1 to F13). Run candidate_1_1, `make signoff` of commit 3b77155 in a clean checkout with an empty HOME and an empty build folder, signed the layout off (`SIGNOFF PASS ceb: 30 passed`) and passed every own check but the proof of the handshake, so it printed `make signoff exit status 2` (runs/candidate_1_1.rst). Release 1.1 is not made while the proof is incomplete, and the open item stands in signoff/pending.
+**Release 1.1** (built from commit 6d14740) is the released version (runs/release_1_1.rst, doc/release_notes.rst). It reworks the reset and flush handshake between clk_evt and clk_link so that it holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1, whatever the reset timing (Interface, Resets and flushes; Design review, rows F1 to F13). Its release run, release_1_1b, was `make signoff` of that commit in a clean checkout with an empty HOME and an empty build folder: it printed `SIGNOFF PASS ceb: 30 passed`, every own check passed, including the proof of the handshake, and it ended with `make signoff exit status 0`. `signoff run signoff/ceb.toml --release` on its results printed `SIGNOFF PASS ceb: 30 passed` and exited with status 0. Release 1.0 (built from commit 95a4fa8, recorded in 3c43d62) can still be rebuilt from its commit.
 
 ## Targets and results
 
-Figures are from run candidate_1_1, `make signoff` of commit 3b77155: the signoff command on the final layout after its two ECO rounds (flow variant eco2) and the project's own checks, unless the run column says otherwise. runs/signoff.csv holds the same figures, recorded from run eco_1_1 on the same layout.
+Figures are from run release_1_1b, `make signoff` of commit 6d14740: the signoff command on the final layout after its two ECO rounds (flow variant eco2) and the project's own checks, unless the run column says otherwise. Its final database is byte for byte that of the earlier run candidate_1_1. runs/signoff.csv holds the same figures: `signoff run signoff/ceb.toml --record` on the results of run release_1_1b rewrote it with no change.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_evt setup, slow corner, 5% OCV | 8.70 ns, slack >= 0 | +0.063 ns (candidate queue 5 head to ingress 7 busy); -0.818 ns before the ECO | candidate_1_1 eco2 |
-| hold, every corner and mode | slack >= 0 | +0.050 ns at fast, +0.081 ns at slow | candidate_1_1 eco2 |
-| slew | Liberty and macro limits | 0 pins over; worst 0.570 ns against 0.595 ns at an SRAM address pin | candidate_1_1 eco2 |
-| capacitance | Liberty and macro limits | 0 pins over; worst 62.86 fF against 64 fF at an SRAM read-data pin | candidate_1_1 eco2 |
-| clock slew | 150 ps | 96.9 ps at typical | candidate_1_1 eco2 |
-| routing, antennas | no violation | 0 router violations, 0 antenna nets; 0 items in the stricter antenna deck | candidate_1_1 eco2 |
-| DRC, LVS | clean, no waiver | clean (density not checked, SRAM inside not checked) | candidate_1_1 eco2 |
-| static IR drop | 3% per rail | 0.12% on VDD, 0.13% on VSS, fed over the TopMetal1 pins | candidate_1_1 eco2 |
-| power, workload activity | reported | 56.91 mW at typical, glitches not counted | candidate_1_1 eco2 |
+| clk_evt setup, slow corner, 5% OCV | 8.70 ns, slack >= 0 | +0.063 ns (candidate queue 5 head to ingress 7 busy); -0.818 ns before the ECO | release_1_1b eco2 |
+| hold, every corner and mode | slack >= 0 | +0.050 ns at fast, +0.081 ns at slow | release_1_1b eco2 |
+| slew | Liberty and macro limits | 0 pins over; worst 0.570 ns against 0.595 ns at an SRAM address pin | release_1_1b eco2 |
+| capacitance | Liberty and macro limits | 0 pins over; worst 62.86 fF against 64 fF at an SRAM read-data pin | release_1_1b eco2 |
+| clock slew | 150 ps | 96.9 ps at typical | release_1_1b eco2 |
+| routing, antennas | no violation | 0 router violations, 0 antenna nets; 0 items in the stricter antenna deck | release_1_1b eco2 |
+| DRC, LVS | clean, no waiver | clean (density not checked, SRAM inside not checked) | release_1_1b eco2 |
+| static IR drop | 3% per rail | 0.12% on VDD, 0.13% on VSS, fed over the TopMetal1 pins | release_1_1b eco2 |
+| power, workload activity | reported | 56.91 mW at typical, glitches not counted | release_1_1b eco2 |
 | decisions and output words per 1000 cycles | 1000 | 1000 and 1000 | bench test=workload |
 | decision within 6 cycles of window close, first record in the link FIFO within 12 cycles of accept | RTL and bench assertions | never fired | bench, all runs |
-| resets and flushes | any ratio 1:4 to 4:1, flush within 28 slower cycles | 108 of 108 crossing-check runs pass, longest flush 25.47 slower cycles at 1:1; the 1.0 handshake fails 21 of 32 runs at 1.5 and 1.59 | candidate_1_1, make crossing-check-1.0 |
-| handshake proof | full proof | **incomplete**: clear proven at 1:1, 1.5:1 and 1:4, phase proven; command FIFO stale proven at three pairs and its order at two from proven lemmas; link FIFO stale, command FIFO order at 1.5:1 and the bound undecided, link FIFO order not split | make crossing-proof, make crossing-proof-parts (runs/crossing_proof.rst) |
+| resets and flushes | any ratio 1:4 to 4:1, flush within 28 slower cycles | 108 of 108 crossing-check runs pass, longest flush 25.47 slower cycles at 1:1; the 1.0 handshake fails 21 of 32 runs at 1.5 and 1.59 | release_1_1b, make crossing-check-1.0 |
+| handshake proof | full proof | proven: phase with free clocks; pointer clears, the flush lemmas, the flush bound, stale and order of both FIFOs and the link FIFO pointer distance at fixed periods of 1:1, 1.5:1 and 1:4 (115 tasks, and 5 that must fail and do) | release_1_1b, make crossing-proof (runs/crossing_proof.rst) |
 | size (logic cells) | plan about 31,000, corrected to 36,700 | 39,063 (39,061 at RTL freeze) | signoff size |
-| outline | 52% starting utilization, 1.5:1 tall | core 1,568.64 x 2,354.94 um (51.96%), die 1,588.80 x 2,377.62 um (3.7776 mm2), fixed in the flow settings | candidate_1_1, CI floorplan check |
-| pin sides and order, macro orientation | the floorplan's | pass on the final database | candidate_1_1, make flow-layout-check |
+| outline | 52% starting utilization, 1.5:1 tall | core 1,568.64 x 2,354.94 um (51.96%), die 1,588.80 x 2,377.62 um (3.7776 mm2), fixed in the flow settings | release_1_1b, CI floorplan check |
+| pin sides and order, macro orientation | the floorplan's | pass on the final database | release_1_1b, make flow-layout-check |
 | TopMetal2 and TM2.bR | no shape, 5 um rule | no shape | make gds-topmetal2 |
 | scan | 8 chains, none mixing clocks | 1,254 x 6, 1,252 and 229 registers; every chain shifts | make scan-shift |
 | control outputs after reset | never unknown | none unknown | make reset-xcheck, make xcheck |
 | mutants, coverage | limits | 27 of 30 and 18 of 20 on control logic; 100% lines, 98.9% branches | signoff |
-| gate-level bench, equivalence, crossings | pass | pass on the final netlist | candidate_1_1 eco2 |
-| sky130 reference | same cycle latency, equal word stream | 38,247 logic cells; 12 of 12 bench runs at 12.5 ns on both netlists; 20,791 of 20,791 workload words equal | candidate_1_1, make reference-bench reference-compare |
+| gate-level bench, equivalence, crossings | pass | pass on the final netlist | release_1_1b eco2 |
+| sky130 reference | same cycle latency, equal word stream | 38,247 logic cells; 12 of 12 bench runs at 12.5 ns on both netlists; 20,791 of 20,791 workload words equal | release_1_1b, make reference-bench reference-compare |
 
 ## Status
 
-Release 1.0 closed the block (doc/release_notes.rst). The work since then, all in this checkout, is the reworked flush handshake with its review rows, the crossing check at 13 clock-period pairs with a cycle-by-cycle model of the handshake, the start-while-matching round of test=restart, the SymbiYosys proof harness and its split at the flush levels, the ECO rounds that buffer one-size drivers and SRAM pins and fix hold misses with delay cells (runs/eco_1_1.rst), and `make signoff` writing only under build/. The layout of run candidate_1_1 signs off. Release 1.1 waits for the proof: stale of the link FIFO, order of the command FIFO at 1.5:1 and the flush bound are undecided, and order of the link FIFO has not been split.
+Release 1.1 closes the reworked flush handshake (doc/release_notes.rst, Release 1.1): the handshake and its review rows, the crossing check at 13 clock-period pairs with a cycle-by-cycle model of the handshake, the start-while-matching round of test=restart, the complete SymbiYosys proof at three period pairs, the ECO rounds that buffer one-size drivers and SRAM pins and fix hold misses with delay cells (runs/eco_1_1.rst), and `make signoff` writing only under build/. Nothing is open in signoff/pending or tb/pending.
 
 `make signoff` (scripts/signoff_all.sh) chains the flow, the ECO, the signoff command and the own checks, and ends with `make handoff`. Each ECO round is kept while its input database, constraints, SPEF (without the date line) and flow settings are unchanged, so a rerun on an unchanged checkout goes straight to the signoff command.
 
@@ -49,7 +49,7 @@ Release 1.0 closed the block (doc/release_notes.rst). The work since then, all i
 - The proof of the flush handshake (runs/crossing_proof.rst, Complete proof) covers fixed clock periods at the pairs 1:1, 1.5:1 (clk_evt slower) and 1:4 (clk_evt faster) in solver steps; the pairs with clk_link the faster clock and other ratios rest on `make crossing-check`. stale, order and bound are proven on a split model whose FIFO tasks assume lemmas proven on the flush control, each link FIFO task takes one slot of the chosen word, and every task that must pass runs ABC's dprove reductions before pdr. With clocks whose period may change by a factor of 3 to 4 from one cycle to the next, pdr finds counterexamples for stale, order and bound, which no fixed-period timing fits.
 - Both clocks must run through either reset and until the flush ends. With a clock stopped during the other domain's reset, the proof finds a pointer clear while the other side is open (`make crossing-proof-stop`, Design review row F13).
 - A reset moves a phase from released (01) to blocked (10) in one step, so the other side can capture a mix for one cycle. The receiving steps take it as the old or the new value or wait one more cycle (Interface, Resets and flushes). The crossing check counts such captures (reset_mixes) and accepts them only across a reset, and the proof lets each first stage take either value of a changing bit.
-- Five mutants of the signoff command's draw survive its bench in run release_1_1's count (27 of 30, and 17 of 20 on control logic), and a sixth is now caught there: the listening term of the clk_link side (its ports opened before it had joined) fails the bench's check that cmd_ready, once up after a flush, falls again only on a full command FIFO or a reset. Three handshake mutants (a stuck value where the clk_link side stops answering, its pointer clear without the listening term, and its join in the step that lowers the request) fail `make crossing-check`, whose model now follows each side's published levels and pointer clear against the handshake tables, but not the signoff command's bench, because the specification allows what they do at the block's ports. The event-queue index bit (step 6 of the protect search) needs 7 unfetched events, which the default candidate depth of 2 cannot build against a leaf FIFO of 4, so it is taken as equivalent at that depth, without a proof; depth 3 and up were not tried. test=timebase catches the timebase bit 23 in `make bench` (2^23 idle cycles), which does not fit the signoff command's 40 s bench runs.
+- Mutants of the signoff command's draw that survive its bench in run release_1_1b: 3 of 30, and 2 of 20 on control logic (27 of 30 and 18 of 20 caught). One more was caught there since run release_1_1: the listening term of the clk_link side (its ports opened before it had joined) fails the bench's check that cmd_ready, once up after a flush, falls again only on a full command FIFO or a reset. Three handshake mutants (a stuck value where the clk_link side stops answering, its pointer clear without the listening term, and its join in the step that lowers the request) fail `make crossing-check`, whose model now follows each side's published levels and pointer clear against the handshake tables, but not the signoff command's bench, because the specification allows what they do at the block's ports. The event-queue index bit (step 6 of the protect search) needs 7 unfetched events, which the default candidate depth of 2 cannot build against a leaf FIFO of 4, so it is taken as equivalent at that depth, without a proof; depth 3 and up were not tried. test=timebase catches the timebase bit 23 in `make bench` (2^23 idle cycles), which does not fit the signoff command's 40 s bench runs.
 - The flow's own timing reports read the technology LEF's via resistances and were 0.5 ns more hopeful than the signoff command at the slow corner (runs/route_5.rst), so repair is done on the signoff command's parasitics.
 - The ECO's session reads new and changed nets on placement estimates, which were 0.18 ns more hopeful than the extracted wires in one round (+0.111 ns in the session, -0.069 ns at sign-off). It therefore repairs to a 0.3 ns margin and chooses drivers at limits 5% tighter. A round after the first cannot insert buffers through repair_timing (RSZ-0074 on the first round's reroutes), so it only sizes gates and swaps pins there. The buffers beside one-size drivers and SRAM pins and the delay cells at hold misses are inserted by the round's own edits, which every round makes.
 - The routes beside the SRAM column are sensitive to the vertical tracks left to global routing. With Metal2 at 0.65 and Metal4 at 0.15 a route missed setup by 4.4 ns (runs/route_3.rst).
