@@ -51,7 +51,12 @@ not applicable: frozen, rebuilt, levels, faults, record``, exited with status 0 
 runs/signoff.csv with no change, so the clone still had no change afterwards. Each took about 26
 minutes on 7 threads.
 
-Two earlier starts of this run were stopped by hand. The first, on commit ceacca0, after 2 minutes, to
+The test command of the README, ``.ci/run``, was run on another clean clone of 6d14740 with an empty
+HOME and ``CI_THREADS=8`` after the release run and printed ``4 passed, 0 failed`` (function, flow to
+global placement, and the short parts of the proof: ``crossing-proof-whole PASS, 3 of 3 proven, 100 s``
+and ``crossing-proof-parts PASS, 7 of 7 as expected, 120 s``).
+
+Two earlier starts of this run were stopped. The first, on commit ceacca0, after 2 minutes, to
 let the link FIFO pointer tasks run three forms of pdr side by side (commit ffc4d82). The second, on
 ffc4d82, after 57 minutes: its proof had proven the three pointer tasks, but SBY started no further
 task for 14 minutes while four of the engines that it had stopped stayed as zombie processes. Commit

@@ -4,7 +4,7 @@ ALCESTER-CEB is the coincidence-window event builder of an eight-channel spectro
 
 ![routed layout after the timing ECO, run release_1_1b](runs/layout.png)
 
-**Release 1.1** (built from commit 6d14740) is the released version (runs/release_1_1.rst, doc/release_notes.rst). It reworks the reset and flush handshake between clk_evt and clk_link so that it holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1, whatever the reset timing (Interface, Resets and flushes; Design review, rows F1 to F13). Its release run, release_1_1b, was `make signoff` of that commit in a clean checkout with an empty HOME and an empty build folder: it printed `SIGNOFF PASS ceb: 30 passed`, every own check passed, including the proof of the handshake, and it ended with `make signoff exit status 0`. `signoff run signoff/ceb.toml --release` on its results printed `SIGNOFF PASS ceb: 30 passed` and exited with status 0. Release 1.0 (built from commit 95a4fa8, recorded in 3c43d62) can still be rebuilt from its commit.
+**Release 1.1** (built from commit 6d14740, recorded in 33db833) is the released version (runs/release_1_1.rst, doc/release_notes.rst). It reworks the reset and flush handshake between clk_evt and clk_link so that it holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1, whatever the reset timing (Interface, Resets and flushes; Design review, rows F1 to F13). Its release run, release_1_1b, was `make signoff` of that commit in a clean checkout with an empty HOME and an empty build folder: it printed `SIGNOFF PASS ceb: 30 passed`, every own check passed, including the proof of the handshake, and it ended with `make signoff exit status 0`. `signoff run signoff/ceb.toml --release` on its results printed `SIGNOFF PASS ceb: 30 passed` and exited with status 0. Release 1.0 (built from commit 95a4fa8, recorded in 3c43d62) can still be rebuilt from its commit.
 
 ## Targets and results
 
