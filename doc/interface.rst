@@ -401,7 +401,9 @@ Each FIFO side publishes its pointer one cycle after it moves and not at all onc
 
 A reset changes up to four published levels at once (from released, the phase moves from 01 to 10, and the request, confirm and acknowledge return to their reset values), so the other side can capture a mix of old and new bits for one cycle. Each phase step depends on one level, or in the released phase on both phase bits being 1, and a domain in reset is blocked with frozen pointers. A mixed value therefore leads to the step that the old or the new value would give, or to one more cycle of waiting. In clocked steps the two phase bits never change together, and the request, confirm and acknowledge are independent levels that may change in the same cycle.
 
-The minimum length of rst_evt_n is 2 cycles of clk_evt and that of rst_link_n 2 cycles of clk_link. Neither is counted in cycles of the other clock, but both clocks must run through either reset and until the flush ends. A domain whose clock stops while the other side is in reset keeps the other side's levels from before that reset in its synchronizer, and on restarting can end its own handshake on them and clear its pointers while the other side is open (runs, Crossing proof). The handshake holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1. The flush ends at most 28 cycles of the slower clock after the later release, counted from the rst_evt_n or rst_link_n pin (Specification, Resets). When rst_evt_n is asserted alone while a word is presented on the link, the flush waits until that word is transferred. No further word is presented once the flush has started, so the flush waits for one word at most. While link_evt_ready stays low the flush lasts as long as the stall, without a limit of its own, and it ends at most 28 cycles of the slower clock after the later of the release and the clk_link edge at which the held word is transferred. While the flush waits for the word, fe_busy is high and cmd_ready is low. No port accepts a transfer while the logic behind it is in reset or flushing: fe_busy is high and cmd_ready is low.
+The minimum length of rst_evt_n is 2 cycles of clk_evt and that of rst_link_n 2 cycles of clk_link. Neither is counted in cycles of the other clock, but both clocks must run through either reset and until the flush ends. A domain whose clock stops while the other side is in reset keeps the other side's levels from before that reset in its synchronizer, and on restarting can end its own handshake on them and clear its pointers while the other side is open (runs, Crossing proof). The handshake holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1. Each clock's period may change from one cycle to the next within a band from its nominal period to 10% above it, where the nominal periods keep to these limits, so no cycle is shorter than specified. The crossing check passes its runs sweep_both_jitter, sweep_flush_jitter and random_jitter with periods in this band at the ratios 1:1, 1.5 and 4, each clock in turn the slower (runs, Crossing check, section Varying clock periods). A larger change is outside the interface. The proof of the handshake covers the FIFO words and the flush bound at fixed periods only. With periods that may change by a factor of 3 to 4 within a trace, it finds words from before a flush read after it, words out of order and flushes longer than the bound (runs, Crossing proof).
+
+The flush ends at most 28 cycles of the slower clock after the later release, counted from the rst_evt_n or rst_link_n pin (Specification, Resets). When rst_evt_n is asserted alone while a word is presented on the link, the flush waits until that word is transferred. No further word is presented once the flush has started, so the flush waits for one word at most. While link_evt_ready stays low the flush lasts as long as the stall, without a limit of its own, and it ends at most 28 cycles of the slower clock after the later of the release and the clk_link edge at which the held word is transferred. While the flush waits for the word, fe_busy is high and cmd_ready is low. No port accepts a transfer while the logic behind it is in reset or flushing: fe_busy is high and cmd_ready is low.
 
 After every flush the first word that the block writes into the link FIFO is a restart word. Its restart number counts flushes, and rst_evt_n sets it to 0, so the restart word after any rst_evt_n carries 1. Words in the link FIFO and an event partly written are lost. The next word after the restart word is a header 0, a read-back word or another restart word, never part of an abandoned event. Command words in the command FIFO and a packet partly decoded are lost, and the decoder then discards every packet until a RESUME whose data word equals the latest restart number. The host sends it once it has read that restart word, and then sends again the commands that were not confirmed. A command that the host sent before it saw the restart word is therefore never executed out of order.
 

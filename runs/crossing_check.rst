@@ -79,8 +79,9 @@ and those runs gave it no mixed capture, so the check is weak on it.
 Runs
 ----
 
-The target runs 108 simulations on ``CHECK_THREADS`` (8) threads. Each of 13 period pairs gets eight
-runs, all resets at their minimum length of 2 cycles of their own clock unless noted:
+The target runs 123 simulations on ``CHECK_THREADS`` (8) threads. Each of 13 period pairs gets eight
+runs, and 15 more vary the clock periods (section Varying clock periods). All resets are at their
+minimum length of 2 cycles of their own clock unless noted:
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +213,89 @@ crossing-check CHECK_THREADS=5`` passes all 108 runs in 351 s::
 The longest flush, 25.47 slower cycles at 1:1, stays within the derivation of 26.5 (Specification,
 Resets) and the stated 28. No word, port, busy or length check failed, and no capture outside the two
 accepted kinds was seen.
+
+Varying clock periods
+---------------------
+
+With ``+jitter=PERCENT`` the bench lengthens each half period of both clocks by a random amount of up to
+PERCENT of the nominal half period, drawn anew for every half period. Every period then lies between the
+pair's period and PERCENT above it. The pairs already run each clock at up to its specified frequency,
+so the periods only grow and no cycle is shorter than specified. A band of 10% either way would run
+clk_evt at 7.83 ns and clk_link at 7.2 ns at the pair ``1.09evt``. The crossing bounds stay those of
+the pair's periods, half the shorter nominal period, which is also the shortest period of the run. In a
+scratch copy of the bench that logs every clk_evt period, the settings of ``random_jitter.1`` over
+0.3 ms gave periods of 8704 to 9569 ps and at most 1.089 times the previous period.
+
+The bench converts cycles to time with the longest period of each clock (nominal plus PERCENT): reset
+lengths, the sweeps across a period of the other clock, the gaps between swept resets, the steps of
+``sweep_flush``, the time-out and ``FLUSH_LIMIT``. A reset of 2 such periods therefore spans 2 cycles of
+its clock at any period in the band. The longest flush in ``RESULT`` is in longest periods of the slower
+clock, and a second line gives it in nominal periods. Without ``+jitter`` the bench draws the same
+random numbers as before: ``sweep_flush.1`` and ``sweep_both.4evt`` print the same ``RESULT`` lines on
+the bench before and after the change, and the longest flush of every pair in the full run below equals
+the table above. The runs without ``+jitter`` keep the earlier jitter of up to 20 ps either way on the low half period, so
+their periods can be up to 20 ps shorter than the pair's (8680 ps at ``1`` in the scratch copy).
+
+``CROSSING_JITTER`` (10) sets the percentage of the runs ``sweep_both_jitter``, ``sweep_flush_jitter``
+and ``random_jitter``, which are made at the pairs ``1``, ``1.5evt``, ``1.5link``, ``4evt`` and
+``4link``. ``make crossing-check CHECK_THREADS=4``, with ``CHECK_BUILD`` outside the checkout, passed
+all 123 runs::
+
+   sweep_flush_jitter.1       PASS    4 s  RESULT seed=3008 errors=0 out_of_step=0 captures=84135 reset_mixes=0 clear_mixes=9 flushes=238 stretched=0 longest=22.36 held=65 link_words=3349 command_words=2141
+   random_jitter.1            PASS   77 s  RESULT seed=3006 errors=0 out_of_step=0 captures=1901772 reset_mixes=77 clear_mixes=783 flushes=2570 stretched=7 longest=22.26 held=463 link_words=105432 command_words=82985
+   random_jitter.4link        PASS   57 s  RESULT seed=3406 errors=0 out_of_step=0 captures=1174908 reset_mixes=75 clear_mixes=562 flushes=1973 stretched=2 longest=14.45 held=136 link_words=23538 command_words=20616
+   crossing-check PASS, 123 of 123 runs finished, 581 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair, +jitter=10
+     - Passing
+     - Longest flush (longest slower periods)
+     - Longest flush (nominal slower periods)
+     - reset_mixes
+     - clear_mixes
+   * - ``1``
+     - 3 of 3
+     - 22.36
+     - 24.60
+     - 77
+     - 890
+   * - ``1.5evt``, ``1.5link``
+     - 6 of 6
+     - 19.41
+     - 21.35
+     - 142
+     - 1413
+   * - ``4evt``, ``4link``
+     - 6 of 6
+     - 15.15
+     - 16.66
+     - 149
+     - 1715
+
+The flush stays within 28 slower cycles in either count. The same 15 runs with ``CROSSING_JITTER=300``,
+periods from 1 to 4 times the nominal, also passed 15 of 15 on rtl/ (longest flush 62.43 nominal
+periods at ``1``, 15.61 longest periods) and 15 of 15 on the copy with the 1.0 flush control, whose
+settle count limits the ratio to 1.33. The check therefore does not find the traces of the proof that
+need a period change of a factor of 3 to 4, and a pass at a wider band says nothing. The band of 10% is
+the one that was run, not a measured limit.
+
+The jitter runs were seen to fail on a copy of the crossing constraints that bounds every pointer and
+flush-state crossing at half the longest period of a 300% band, twice the shorter nominal period
+(17400 ps at ``1``), with ``CROSSING_JITTER=300``::
+
+   sweep_both_jitter.1.5evt   FAIL   16 s  RESULT seed=3103 errors=20 out_of_step=3 ...
+   ERROR 720049583: u_link_fifo.u_read_pointer_sync captured 10111, which the source did not hold in the last 16152 ps
+   ERROR 773488583: link word 11806 from before the flush appeared
+   random_jitter.4link        FAIL   19 s  RESULT seed=3406 errors=9 out_of_step=0 ...
+   ERROR 1135471849: command word 1622 from before the flush appeared
+   random_jitter.1            FAIL   32 s  RESULT seed=3006 errors=25 out_of_step=25 ...
+   crossing-check FAIL, 4 of 4 runs finished, 32 s
+
+``sweep_flush_jitter.1`` passed there. With ``CROSSING_JITTER=0`` the same four runs all fail on that
+copy, so the failure comes from the bound. It shows that the jitter runs report a fault, not that the
+varying periods find one that fixed periods miss.
 
 Earlier revisions
 -----------------

@@ -76,7 +76,28 @@ endef
 
 crossing_field = $(word $(2),$(subst :, ,$(1)))
 $(foreach pair,$(CROSSING_PAIRS),$(eval $(call crossing_pair,$(call crossing_field,$(pair),1),$(call crossing_field,$(pair),2),$(call crossing_field,$(pair),3),$(call crossing_field,$(pair),4))))
-CROSSING_RUNS ?= command $(CROSSING_PAIR_RUNS) stall_1 stall_2 review
+
+# Jitter runs. +jitter=PERCENT lengthens each half period of both clocks by
+# a random amount of up to PERCENT of the nominal half period, so every
+# period lies between the pair's period and PERCENT above it. The periods
+# only grow, because the pairs already run each clock at up to its specified
+# frequency, and the crossing bounds stay those of the pair's periods. The
+# bench counts reset lengths, sweeps, gaps and the flush limit in the longest
+# period, and also prints the longest flush in nominal periods.
+CROSSING_JITTER := 10
+CROSSING_JITTER_PAIRS := 1:8700:8700:300 \
+	1.5evt:12000:8000:310 1.5link:8700:13050:320 \
+	4evt:32000:8000:330 4link:8700:34800:340
+
+define crossing_jitter_pair
+crossing.sweep_both_jitter.$(1) := flush +seed=$(4)3 +sweep=3 +jitter=$(CROSSING_JITTER) +evt_period=$(2) +link_period=$(3)
+crossing.sweep_flush_jitter.$(1) := flush +seed=$(4)8 +sweep=4 +skew=1 +jitter=$(CROSSING_JITTER) +evt_period=$(2) +link_period=$(3)
+crossing.random_jitter.$(1) := flush +seed=$(4)6 $(CROSSING_TIME) +jitter=$(CROSSING_JITTER) +evt_period=$(2) +link_period=$(3)
+CROSSING_JITTER_RUNS += sweep_both_jitter.$(1) sweep_flush_jitter.$(1) random_jitter.$(1)
+endef
+
+$(foreach pair,$(CROSSING_JITTER_PAIRS),$(eval $(call crossing_jitter_pair,$(call crossing_field,$(pair),1),$(call crossing_field,$(pair),2),$(call crossing_field,$(pair),3),$(call crossing_field,$(pair),4))))
+CROSSING_RUNS ?= command $(CROSSING_PAIR_RUNS) $(CROSSING_JITTER_RUNS) stall_1 stall_2 review
 CROSSING_LOGS := $(patsubst %,$(CROSSING_BUILD)/%.log,$(CROSSING_RUNS))
 
 crossing-check:

@@ -16,6 +16,9 @@ module ceb_flush_tb;
   // run settings
   longint evt_period = 8700;
   longint link_period = 8000;
+  int jitter = 0;
+  longint evt_longest;
+  longint link_longest;
   longint slow_period;
   longint run_time = 20000000;
   int sweep = 0;
@@ -30,12 +33,24 @@ module ceb_flush_tb;
     void'($value$plusargs("sweep=%d", sweep));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall=%d", stall));
+    void'($value$plusargs("jitter=%d", jitter));
     random_state = seed;
     void'($urandom(random_state));
-    slow_period = (evt_period > link_period) ? evt_period : link_period;
+    evt_longest = evt_period * (100 + jitter) / 100;
+    link_longest = link_period * (100 + jitter) / 100;
+    slow_period = (evt_longest > link_longest) ? evt_longest : link_longest;
   end
 
-  // clocks with a little jitter
+  // +jitter=PERCENT lengthens each half period by a random amount of up to
+  // PERCENT of the nominal half period. the nominal period is the shortest,
+  // because the pairs already run the clocks at their specified frequency.
+  // reset lengths, sweeps, gaps and the flush limit use the longest period.
+  function automatic longint stretch(longint period);
+    if (jitter == 0) return 0;
+    return longint'($urandom_range(0, 32'(period * jitter / 200)));
+  endfunction
+
+  // clocks with a little jitter, or with +jitter
   logic clk_evt = 0;
   logic clk_link = 0;
 
@@ -43,9 +58,10 @@ module ceb_flush_tb;
     #($urandom_range(0, 8000));
     forever begin
       clk_evt = 1;
-      #(evt_period / 2);
+      #(evt_period / 2 + stretch(evt_period));
       clk_evt = 0;
-      #(evt_period / 2 + $urandom_range(0, 40) - 20);
+      if (jitter == 0) #(evt_period / 2 + $urandom_range(0, 40) - 20);
+      else #(evt_period / 2 + stretch(evt_period));
     end
   end
 
@@ -53,9 +69,10 @@ module ceb_flush_tb;
     #($urandom_range(0, 8000));
     forever begin
       clk_link = 1;
-      #(link_period / 2);
+      #(link_period / 2 + stretch(link_period));
       clk_link = 0;
-      #(link_period / 2 + $urandom_range(0, 40) - 20);
+      if (jitter == 0) #(link_period / 2 + $urandom_range(0, 40) - 20);
+      else #(link_period / 2 + stretch(link_period));
     end
   end
 
@@ -684,6 +701,7 @@ module ceb_flush_tb;
   longint held_until = 0;
   logic measuring = 0;
   real longest = 0;
+  real longest_nominal = 0;
   int flushes = 0;
   int stretched = 0;
 
@@ -714,6 +732,8 @@ module ceb_flush_tb;
       if (real'($time - later_release) / real'(slow_period) > FLUSH_LIMIT) stretched++;
       if (cycles > longest) longest = cycles;
       if (cycles > FLUSH_LIMIT) fail($sformatf("flush ended %0.2f slow cycles after the later release", cycles));
+      cycles = real'($time - start) / real'((evt_period > link_period) ? evt_period : link_period);
+      if (cycles > longest_nominal) longest_nominal = cycles;
       measuring = 0;
     end
   end
@@ -724,18 +744,18 @@ module ceb_flush_tb;
   task automatic pulse_reset(int which, int cycles, int evt_first = -1);
     longint lag;
     if (evt_first < 0) evt_first = $urandom_range(0, 1);
-    lag = longint'($urandom_range(0, 32'(2 * (evt_first ? evt_period : link_period))));
+    lag = longint'($urandom_range(0, 32'(2 * (evt_first ? evt_longest : link_longest))));
     fork
       if (which != RESET_LINK) begin
         if (which == RESET_BOTH && !evt_first) #(lag);
         rst_evt_n = 0;
-        #(evt_period * cycles + $urandom_range(0, 200));
+        #(evt_longest * cycles + $urandom_range(0, 200));
         rst_evt_n = 1;
       end
       if (which != RESET_EVT) begin
         if (which == RESET_BOTH && evt_first) #(lag);
         rst_link_n = 0;
-        #(link_period * cycles + $urandom_range(0, 200));
+        #(link_longest * cycles + $urandom_range(0, 200));
         rst_link_n = 1;
       end
     join
@@ -775,7 +795,7 @@ module ceb_flush_tb;
     if (sweep == RESET_EVT || sweep == RESET_LINK) begin
       // one reset alone at minimum length, asserted in 100 ps steps across a period of the other clock
       longint other_period;
-      other_period = (sweep == RESET_EVT) ? link_period : evt_period;
+      other_period = (sweep == RESET_EVT) ? link_longest : evt_longest;
       for (longint offset = 0; offset < other_period; offset += 100) begin
         if (sweep == RESET_EVT) @(posedge clk_link);
         else @(posedge clk_evt);
@@ -786,13 +806,13 @@ module ceb_flush_tb;
     end else if (sweep == RESET_SWEEP_BOTH) begin
       // both resets at minimum length, the first asserted in 100 ps steps
       // across a period of the other clock, rst_evt_n first and then rst_link_n first
-      for (longint offset = 0; offset < link_period; offset += 100) begin
+      for (longint offset = 0; offset < link_longest; offset += 100) begin
         @(posedge clk_link);
         #(offset);
         pulse_reset(RESET_BOTH, 2, 1);
         sweep_gap();
       end
-      for (longint offset = 0; offset < evt_period; offset += 100) begin
+      for (longint offset = 0; offset < evt_longest; offset += 100) begin
         @(posedge clk_evt);
         #(offset);
         pulse_reset(RESET_BOTH, 2, 0);
@@ -882,6 +902,8 @@ module ceb_flush_tb;
     if (u_flush_control.u_link_phase_sync.source_resets == 0 || u_flush_control.u_evt_phase_sync.source_resets == 0) begin
       fail("a flush-state synchronizer saw no reset of its sending domain");
     end
+
+    if (jitter != 0) $display("jitter %0d%%, longest flush %0.2f nominal periods of the slower clock", jitter, longest_nominal);
 
 `ifndef CROSSING_SETTLE
     if (handshake_checks == 0) fail("no handshake level was checked");
