@@ -6,7 +6,7 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 read_db $::env(CEB_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set failures {}
 
 # names that match nothing, recorded while the constraints are read

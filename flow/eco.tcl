@@ -9,7 +9,7 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 read_db $::env(CEB_ECO_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(CEB_FLOW_DIR)/eco_edits.tcl
 # placement estimates first, so that the resizer estimates every net that it creates or changes;

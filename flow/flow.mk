@@ -9,7 +9,7 @@ FLOW_CORES ?= 8
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: flow-eco flow-congestion-picture flow-layout-check flow-synth flow-floorplan flow-place-global flow-place flow-cts flow-global-route flow-route flow-final flow-layout-picture runs-pictures flow-early flow-floorplan-check flow-picture flow-ci flow-clean
+.PHONY: flow-eco flow-parasitics-correlation flow-congestion-picture flow-layout-check flow-synth flow-floorplan flow-place-global flow-place flow-cts flow-global-route flow-route flow-final flow-layout-picture runs-pictures flow-early flow-floorplan-check flow-picture flow-ci flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -80,6 +80,17 @@ runs-pictures:
 
 flow-ci:
 	scripts/ci_flow.sh
+
+# setup and hold of one layout on each source of parasitics of the flow, with the platform's wire
+# values and with flow/set_rc.tcl, against the signoff command's parasitics of the same layout
+CORRELATION_ROUTED ?= $(FLOW_RESULTS)/6_final.odb
+CORRELATION_GLOBAL ?= $(FLOW_RESULTS)/5_1_grt.odb
+CORRELATION_PARASITICS ?= $(CURDIR)/build/signoff/base/parasitics
+CORRELATION_CORES ?= 4
+
+flow-parasitics-correlation:
+	scripts/parasitics_correlation.py --routed $(CORRELATION_ROUTED) --global-routed $(CORRELATION_GLOBAL) \
+	  --parasitics $(CORRELATION_PARASITICS) --out $(CURDIR)/build/parasitics_correlation --cores $(CORRELATION_CORES)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

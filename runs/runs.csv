@@ -35,3 +35,4 @@ release_1_1,eco2 (make signoff of ef84b00 in a clean clone),0.226,0,-0.003,0,0,1
 eco_1_1,eco2 (both ECO rounds of 6b02dc4 on release_1_1's routed base; full signoff run with --record),0.063,0,0.050,,,1.1554e+06,SIGNOFF PASS: 29 passed; record renewed; 56.91 mW; mutants 27 of 30 and 18 of 20; not a clean checkout
 candidate_1_1,eco2 (make signoff of 3b77155 in a clean clone; then signoff run --release and --record),0.063,0,0.050,0,0,1.1554e+06,SIGNOFF PASS: 30 passed with and without --release; --record wrote runs/signoff.csv unchanged; make signoff exit status 2 on the proof only; reference 12 of 12; 56.91 mW; drop 0.12% VDD and 0.13% VSS; not released
 release_1_1b,eco2 (make signoff of 6d14740 in a clean clone; then signoff run --release and --record),0.063,0,0.050,0,0,1.1554e+06,SIGNOFF PASS: 30 passed; make signoff exit status 0 with every own check passing; proof 4 of 4 whole and 116 of 116 parts; reference 12 of 12 and 20791 words equal; same final database as candidate_1_1; 56.91 mW; released as 1.1
+parasitics_correlation,6_report of release_1_1b base again with flow/set_rc.tcl and flow/final_corners.tcl (no new layout),-0.818,-6.40,-0.033,,,,flow final report equal to the signoff command's parasitics (-0.117 ns before); global-route estimate on 5_1_grt -0.256 ns (-0.037 before); setup at slow and hold at fast in the flow SDC
