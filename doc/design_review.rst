@@ -167,3 +167,84 @@ The reset and flush handshake was reworked for release 1.1 so that it holds at a
      - serious
      - no RTL change: the interface and the integration notes require both clocks to run through either reset and until the flush ends, as release 1.0 did
      - ``make crossing-proof-stop``, which keeps the case and must fail; ``make crossing-proof`` with free-running clocks
+
+Release 1.2: clock tree
+-----------------------
+
+The clock tree plan of release 1.2 (Specification, Clock tree) was worked through with the floorplan, the pin order and the flow hooks that build it (flow/cts_prepare.tcl and flow/post_cts.tcl). Figures come from run cts_e, a tree built with this plan on the release 1.1 placement after the post-tree hook and its repair. It was read in OpenROAD sessions with one corner loaded, the flow's wire values for that corner, the mode's SDC after the tree and propagated clocks. They are placement estimates, and routed figures may differ. Run cts_e was written before the hook's leaf-net step was added (its log has no FLW-0925 line), so its leaf nets are the tree builder's own. Equivalence across the gate copies was not examined.
+
+On run cts_e the clk_evt registers arrive at 2.174 ns on average at slow (1.871 to 2.388 ns), 1.425 ns at typical and 0.988 ns at fast (0.839 to 1.077 ns), and the clk_link registers at 1.050 ns at slow (0.991 to 1.081 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The first branch points stand in the pin channels of pairs 2/3 and 4/5, so the segments from the root in the gap between SRAMs 3 and 4 run straight across SRAM 3 or SRAM 4. The macros block Metal1 to Metal4 and Metal5 runs horizontally, so no clock wire can cross the column vertically, and each such segment must go round the column's side. On run cts_e, 13 clock nets join pins in the column across at least one macro, with 39 to 625 um of detour that the placement estimate leaves out. Among them are clknet_0_clk_evt (gap to both pin channels, about 450 um each way), clknet_0_clk_evt_regs (237 um), and the nets that feed the SRAM branches of channels 0, 1, 6 and 7 (320 to 470 um). At the plan's 0.2 ns per 500 um at slow, that is about 0.2 ns on the clock-gate tree's first level, more than on the ungated tree's, and nothing balances it. Run route_2 showed the same kind of net, between pin channels, routed round the macros (runs, Global route of run route_2).
+     - serious
+     - every vertical run of the tree stays outside x 452 to 1,137 um. The root and the first branch points go at the west mouths of the gap and of the pin channels (x of about 440 um), and the branches enter the channels horizontally. The top levels are placed by script and the tree builder runs on their tap nets. The flow reports any clock net whose pins in the column lie on both sides of a macro.
+     - clock-insertion (mean at slow); the clocks check (port registers against the mean, every corner); timing hold at slow and fast. Nothing measures the detour itself.
+   * - C2
+     - The SRAM branches lead their pin registers and capture flops by 0.97 to 1.10 ns at slow, but only 0.42 to 0.49 ns at fast. Input hold slack is +0.16 to +0.39 ns at slow and +0.06 to +0.20 ns at fast after the repair. Read setup slack is +1.81 to +2.07 ns at slow, and read hold slack +1.76 ns at fast. The branches of channels 0 and 1 hang on clknet_2_0_0_clk_evt in the pair 2/3 channel, and those of 6 and 7 on level-2 nets in the pair 4/5 channel, so their routes must go round SRAMs 1 and 2 or 5 and 6 (C1). The 320 to 470 um of detour, 0.13 to 0.19 ns at slow by the plan's figure, comes off the lead. That is about the slow slack of channels 0 and 1 (+0.19 and +0.16 ns), and more than their slack at fast (+0.07 and +0.06 ns). The eight branch buffers also load level-2 tree nets, which delays 4,301 registers by more than 20 ps and up to 0.134 ns at slow (measured by taking the buffers off and estimating again), and leaves 232 ps of slew at typical at sram_clock_buffer_7/A.
+     - moderate
+     - post_cts.tcl takes each branch only from a tree net whose pins lie in the macro's own pin channel, or outside the column at the channel's height. The lead is measured again at global route, before the route is committed.
+     - timing hold at slow and fast (the macro input pins) and setup at slow (read path). Nothing checks the lead itself.
+   * - C3
+     - The k-means split in cts_prepare.tcl sets the number of groups from the span and the count, but bounds neither group. Of the 297 gate copies on run cts_e, 47 span more than 400 um (up to 570 um), and three copies of u_matcher.u_window_gate hold 74, 80 and 99 registers. The tree builder gave each of those three a root buffer (clkbuf_0_u_matcher.u_window_gate.gated_clk_1, _4 and _5) with a fanout of 16 against the Liberty limit of 8. repair_design leaves clock nets alone, so the violation reaches sign-off.
+     - serious
+     - a group over 64 registers or 400 um is split again along its longer side until both bounds hold, and the post-tree hook stops on any clock buffer with more than 8 loads
+     - the electrical check of the signoff command (fanout, clock nets included)
+   * - C4
+     - Each gate copy joins the original's enable and test-enable nets without a buffer, and stands at the centre of its registers, away from the enable logic. On run cts_e, 29 such nets have more than 8 loads (enable nets up to 15, test-enable nets up to 24, and up to 2,240 um across). The worst clock-gating setup slack at slow is +0.043 ns (u_framer.u_word_gate.u_gate_1/GATE). The post-tree hook runs no repair_design, so these nets stay unbuffered until the repair after global routing.
+     - minor
+     - post_cts.tcl runs repair_design before repair_timing
+     - the electrical check (fanout); timing gating setup at slow
+   * - C5
+     - Clock slew at typical. On run cts_e, 9,003 of the 9,005 register clock pins stay below 80 ps. The other two are single registers on nets that also drive leaf buffers: 143.7 ps on clknet_7_42__leaf_clk_evt_regs (sg13g2_buf_16, 934 um across) and 113.9 ps on clknet_7_114__leaf_clk_evt_regs. The leaf-net step of the post-tree hook moves such registers, but it has not yet run on a built tree, and run cts_e still has 23 such nets, which the leaf-net check (flow/integration/clock_leaves.tcl) reports on its database. Inside the tree, the root buffer drives the trunk (clk_evt_root, about 800 um to clkbuf_0_clk_evt) with 187 ps at typical and 220 ps at slow, against the plan's rule of a repeater every 500 um. The level-2 nets that feed the SRAM branches reach 232 ps at typical and 312 ps at slow. Gate outputs reach 108 ps and leaf buffers 98 ps, and the SRAM branch nets stay at 29 to 42 ps at typical.
+     - minor
+     - a second sg13g2_buf_16 in the gap near the column's west edge halves the trunk, and C2 shortens the SRAM feeds. The register pins need no change once the leaf-net step has run.
+     - the clocks check (register clock pins at typical, 150 ps); ``make clock-leaf-nets``. Slew inside the tree is held only to Liberty's 2.5 ns by the electrical check.
+   * - C6
+     - Hold in shift at fast. Chains are stitched by location before the gates are copied, so neighbours sit on different leaf nets, gate copies and branches. Of the 8,997 neighbour pairs on run cts_e, 2,036 share a leaf net and 557 a gate copy (skew within 16 ps). There are 1,035 ungated pairs (up to 0.107 ns), 27 pairs on different copies of one gate (up to 0.109 ns) and 5,342 pairs on different gates (up to 0.196 ns at fast, 0.355 ns at slow). The scan-input paths carry 265 buffers. Their worst hold slack in shift at fast is +0.050 ns, and the worst of all is +0.027 ns (a hit input register), with 47 paths under 0.05 ns.
+     - none
+     - none needed: the hold repair after the tree and the post-route ECO see the scan paths, because the flow leaves scan_en free
+     - timing hold in shift at fast; the scan shift simulation through every chain
+   * - C7
+     - Scan chains across gate copies. A copy shares the gate's enable and test enable, so scan_mode turns every copy on in shift, and a chain that mixes registers of several copies shifts on every edge. No chain mixes clocks, and the largest neighbour skew (0.355 ns at slow, C6) is far below half the 40 ns shift period.
+     - none
+     - none needed: no lockup latch, since no chain crosses clocks and hold is repaired per path
+     - the scan shift simulation; timing hold and setup in shift
+   * - C8
+     - Port registers against the mean, with the tree's spread of -0.303 to +0.214 ns around the mean at slow. The table below gives the worst register of each group. Every group stays within the 0.5 ns that the signoff command allows with macros (1.2 ns in shift), so the worst, the hit registers of channel 4 beside the clock pin, have 0.2 ns to spare. The hit and busy registers arrive before the mean, all but one of them (+0.014 ns), which shortens the hit paths by up to 0.30 ns at slow. That is already counted in their slack.
+     - none
+     - none needed; C1 may move these figures once routed
+     - the clocks check (port registers, every mode and corner)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers (run cts_e, placement estimates)
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - hit inputs, channels 0 / 3 / 4 / 7
+     - -0.227 / -0.056 / -0.303 / -0.191
+     - -0.146 / -0.039 / -0.211 / -0.116
+     - -0.094 / -0.031 / -0.149 / -0.068
+   * - busy outputs, worst channel
+     - -0.127 (channel 4)
+     - -0.092 (channel 5)
+     - -0.068 (channel 5)
+   * - link and command ports
+     - -0.059 to +0.031
+     - -0.040 to +0.022
+     - -0.032 to +0.014
+   * - scan_in and scan_out (shift)
+     - -0.084 to +0.069
+     - -0.069 to +0.036
+     - -0.054 to +0.032

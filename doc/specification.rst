@@ -223,6 +223,103 @@ The FIFO words are bounded from the write side's storage to the read clock. A wo
 
 Every register group with an enable is clocked through ceb_clock_gate: candidate entries, leaf and link FIFO words, command FIFO words, register groups and counters. The event queue entries are the exception and load through an enable, because their bits spread along the buffer column toward the eight read engines. Gated branches of that extent were clocked up to 2.8 ns late at the fast corner once routed (runs, Global route of run route_2). The IHP wrapper uses sg13g2_slgcp_1 and the sky130 one sky130_fd_sc_hd__sdlclkp_1. The SRAM clock pins are on a branch of their own that arrives about 1 ns before the pin registers and capture flops at the slow corner, because the macro's input hold at slow is up to 1.4 ns.
 
+Clock tree
+----------
+
+The clock tree is built for power and insertion delay from the floorplan. On the release 1.1 layout, 2,677 ungated registers, 171 clock gates with 6,099 registers behind them and the 16 SRAM clock pins are on clk_evt, and 54 ungated registers and 5 gates with 175 registers are on clk_link. The table gives where the clk_evt sinks lie. The west strip spans x 10 to 452 um, the SRAM column x 452 to 1,137 um and the east strip x 1,137 to 1,579 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Ungated registers
+     - Clock gates
+     - Registers behind gates
+   * - west strip
+     - 1,670
+     - 47
+     - 1,592
+   * - pin channels of the column
+     - 174
+     - 14
+     - 634
+   * - east strip
+     - 833
+     - 110
+     - 4,064
+
+clk_evt enters on the west edge at y = 1,196 um, level with the 40 um gap between the SRAMs of channels 3 and 4. A root buffer (sg13g2_buf_16) stands 12 um inside the pin, so the port's driver sees one short net, and a second one at the gap's west mouth (x = 435 um) repeats the trunk, so no trunk segment is longer than 500 um. The trunk runs east along that gap, which holds no macro and is kept free of logic, to the root of the tree at the centre of the column (about x = 795 um), 780 um from the pin. The tree is an H-tree over the sinks. Its first branch points stand in the pin channels of pairs 2/3 and 4/5 (y of about 915 and 1,478 um), and its next ones in the west strip, the east strip and the channels at about a quarter and three quarters of the height. These branch points are the tap points of the regional subtrees. The trunk crosses the column only through the gap and the pin channels, because the macros block Metal1 to Metal4 and Metal5 carries the supply stripes across them. The tree builder keeps its buffers out of the macros.
+
+Each clock gate stands at the centre of its registers. One gate branch is one buffer beside the gate driving up to 8 leaf clusters, which is 64 registers within a half-perimeter of 400 um, the span over which that buffer meets the clock slew limit with margin (below). A gate with more registers, or with registers spread wider, is cloned. Its registers are halved at the median of the longer side of their bounding box until every group fits one branch, and each copy serves one group. Copies share the gate's enable and test-enable nets, which repair_design then buffers. On the release 1.1 placement this gives 207 copies of the 176 gates (flow log line FLW-0926, run cts_h). Equivalence treats the copies as cloned clock gates (enables), and scan shift turns every copy on through its test enable.
+
+Leaf clusters hold up to 8 registers, the Liberty fanout limit of the cells. Their diameter is 60 um. At the east strip's density of about 4,750 registers per mm2 (4,951 registers on 1.04 mm2), 8 registers cover 1,680 um2, a square of 41 um whose diagonal is 58 um. The west strip is less dense (3,200 per mm2), and its clusters hold fewer registers where 60 um is not enough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Reason
+   * - root, at the pin
+     - sg13g2_buf_16
+     - drives the trunk, repeated once at the gap's west mouth
+   * - root of each tree and of each gate branch
+     - sg13g2_buf_16
+     - the tree builder's root buffer
+   * - branch levels
+     - sg13g2_buf_8, with repeaters every 500 um at most
+     - a segment of 500 um adds about 90 fF and 0.2 ns at slow
+   * - leaf clusters
+     - sg13g2_buf_4
+     - 8 clock pins of 2.8 fF and up to about 150 um of wire, about 50 fF
+   * - clock gates
+     - sg13g2_slgcp_1 (from the RTL)
+     - one buffer load each
+
+The tree builder balances the gated and ungated registers and inserts no dummy loads. A register clock pin hangs only on a leaf net: where the builder leaves one or two registers on a net that also drives leaf buffers, flow/post_cts.tcl moves them to the nearest leaf net below it with room, or to a new leaf buffer. Clock nets route on Metal2 to Metal5, like signals. The upper half of the tree (620 nets on the release 1.1 placement) carries the tree builder's non-default rule of double spacing on Metal2 to Metal5.
+
+The SRAM clock pins (A_CLK and B_CLK) are taken off the tree before it is built. Each macro gets one sg13g2_buf_8 in its pin channel driving both pins, fed from the ungated tree net that brings them closest to 1.0 ns before the mean arrival of the macro's pin registers and capture flops at slow (Clocks, and runs, Clock tree and the channel buffer clock branch). These branch nets (sram_clock_K) drive nothing else.
+
+clk_link enters at the centre of the east edge. Its root buffer stands 12 um inside the pin, and its 229 registers and gate branches lie within about 300 um of it, so its tree has 5 to 8 levels.
+
+The expected insertion delay follows from the stages on the longest branch, a register behind a gate in the east strip: root buffer 0.20 ns (including the port's driver), trunk to the tree root 0.33 ns, five branch levels of 0.15 to 0.33 ns each with their wire (1.13 ns), the leaf buffer that drives the gates 0.22 ns, the gate 0.27 ns and the gate's branch 0.35 ns, 2.50 ns in all at slow. The tree builder balances the ungated registers to the same arrival. On the release 1.1 placement the built tree gives a mean of 2.28 ns at slow from placement estimates (runs, Clock tree of release 1.2, run cts_e), and the same estimate read 3.80 ns where the signoff extraction of the routed release 1.1 read 3.42 ns. The expected mean at signoff is therefore about 2.1 ns for clk_evt, within the target of 2.40 ns, and about 1.0 ns for clk_link, within 1.14 ns.
+
+The expected clock power is the sum of each tree cell's power at typical with the workload's activity (runs, Clock tree of release 1.2). The tree of run cts_e gives 18.2 mW at placement estimates, against 32.1 mW for the release 1.1 tree read the same way (31.79 mW at signoff). The saving comes from the leaf buffers (sg13g2_buf_4 in place of sg13g2_buf_16), the branch buffers (sg13g2_buf_8), the 656 dummy loads left out, and fewer levels, and it is bounded below by the registers' clock pins and the ungated event queue, which alone took 9.27 mW of the release 1.1 tree (runs, Clock power of release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Target
+     - Expected
+   * - clock power at typical
+     - 31.79 mW
+     - at most 22.0 mW
+     - about 18 mW
+   * - total power at typical
+     - 56.91 mW
+     - at most 48.0 mW
+     - about 43 mW
+   * - clk_evt mean insertion delay at slow
+     - 3.42 ns
+     - at most 2.40 ns
+     - about 2.1 ns
+   * - clk_link mean insertion delay at slow
+     - 1.14 ns
+     - at most 1.14 ns
+     - about 1.0 ns
+   * - clock pin slew at typical
+     - 96.9 ps
+     - at most 150 ps
+     - below 100 ps
+   * - register clock pins on a net that also drives clock buffers or gates
+     - 45 nets
+     - none
+     - none
+
+``make signoff`` checks the two insertion-delay targets and the leaf-net rule on the final layout, and the signoff command checks the two power targets as goals.
+
 Resets
 ------
 

@@ -26,6 +26,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
+# parasitic estimates matched to the signoff extraction at each corner
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
 # the RTL instantiates sg13g2_slgcp_1 in ceb_clock_gate, which the platform bars
 override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
@@ -55,9 +58,13 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
-# clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# clock tree (specification, Clock tree): CTS_ARGS replaces the stock CTS_* settings
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 150 \
+  -distance_between_buffers 500 \
+  -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
@@ -74,3 +81,4 @@ export TNS_END_PERCENT = 50
 # and is cleared from the channel buffers' corners before the final database is written
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/macro_clearance.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_corners.tcl

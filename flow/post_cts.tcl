@@ -1,3 +1,148 @@
+# root buffers at the clock pins: the tree builder puts its root at the centre of the sinks, and
+# the port's own driver would otherwise carry the wire from the pin to it
+set block [ord::get_db_block]
+set root_master [[ord::get_db] findMaster sg13g2_buf_16]
+foreach port_name {clk_evt clk_link} {
+  set port_net [$block findNet $port_name]
+  set pin_box [[$block findBTerm $port_name] getBBox]
+  set root [odb::dbInst_create $block $root_master "${port_name}_root_buffer"]
+  set root_net [odb::dbNet_create $block "${port_name}_root"]
+  $root_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm X] connect $root_net
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[$pin_box xMin] == 0} {
+    set x [ord::microns_to_dbu 12.0]
+  } else {
+    set x [expr {[$pin_box xMax] - [ord::microns_to_dbu 12.0] - [$root_master getWidth]}]
+  }
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+
+  # the sinks more than 500 um from the pin get a repeater every 500 um at most
+  set far {}
+  set far_x 0
+  set far_y 0
+  foreach iterm [$root_net getITerms] {
+    lassign [$iterm getAvgXY] found item_x item_y
+    if {[$iterm isInputSignal] && abs($item_x - $x) + abs($item_y - $y) > [ord::microns_to_dbu 500.0]} {
+      lappend far $iterm
+      set far_x [expr {max($far_x, $item_x)}]
+      set far_y $item_y
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set stages [expr {int(ceil(double(abs($far_x - $x) + abs($far_y - $y)) / [ord::microns_to_dbu 500.0]))}]
+  set driven [odb::dbNet_create $block "${port_name}_trunk"]
+  $driven setSigType CLOCK
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
+    set repeater [odb::dbInst_create $block $root_master "${port_name}_trunk_buffer_$stage"]
+    set feed [expr {$stage == 1 ? $root_net : [odb::dbNet_create $block "${port_name}_trunk_$stage"]}]
+    if {$stage > 1} {
+      $feed setSigType CLOCK
+    }
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm X] connect $driven
+    $repeater setLocation [expr {int($x + ($far_x - $x) * $stage / $stages)}] [expr {int($y + ($far_y - $y) * $stage / $stages)}]
+    $repeater setPlacementStatus PLACED
+    set driven $feed
+  }
+}
+global_connect
+
+# register clock pins only on leaf nets: the tree builder leaves a cluster of one or two registers
+# on the net that drives the leaf buffers, so each such register moves to the nearest leaf net
+# below it that has room, or to a new leaf buffer
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set leaf_limit 8
+set moved_pins 0
+set new_leaves 0
+
+proc clock_cell {inst} {
+  return [regexp {^sg13g2_(buf|inv|slgcp|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc register_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[clock_cell [$iterm getInst]]} {
+        return -1
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] isBlock]} {
+      continue
+    }
+    if {![clock_cell [$iterm getInst]]} {
+      lappend registers $iterm
+      continue
+    }
+    set output [[$iterm getInst] findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [register_sinks [$output getNet]] >= 0} {
+      lappend leaves [$output getNet]
+    }
+  }
+  if {[llength $registers] == 0 || [llength [$net getITerms]] == [llength $registers] + 1} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set target ""
+    set nearest 1e12
+    foreach leaf $leaves {
+      if {[register_sinks $leaf] >= $leaf_limit} {
+        continue
+      }
+      foreach other [$leaf getITerms] {
+        lassign [$other getAvgXY] found other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set target $leaf
+        }
+      }
+    }
+    if {$target eq ""} {
+      set buffer [odb::dbInst_create $block $leaf_master "clkbuf_leaf_extra_$new_leaves"]
+      set target [odb::dbNet_create $block "clknet_leaf_extra_$new_leaves"]
+      $target setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $target
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      lappend leaves $target
+      incr new_leaves
+    }
+    $iterm disconnect
+    $iterm connect $target
+    incr moved_pins
+  }
+}
+global_connect
+utl::info FLW 925 "$moved_pins register clock pins moved to leaf nets, $new_leaves leaf buffers added"
+
 # port budgets count from the mean arrival of the built tree, so the constraints are read again
 # before the repair that the flow skipped
 set ::clock_tree_built 1
@@ -156,7 +301,9 @@ foreach macro [$block getInsts] {
 }
 global_connect
 
-# setup and hold at both corners, then legalize the repair buffers
+# fanout and slew on the enables that the gate copies share, then setup and hold at both corners,
+# then legalize the repair buffers
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 detailed_placement

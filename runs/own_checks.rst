@@ -101,3 +101,62 @@ Hand-off views
 ``module ceb``, on a corner given the wrong Liberty files, and when the run-time constraints still
 hold a driving cell. It built every view but the GDS from route_1's routed database in 198 s; that
 database has no GDS.
+
+Clock tree targets
+------------------
+
+``make clock-insertion`` and ``make clock-leaf-nets`` read the final database and the slow SPEF
+that the signoff command wrote in ``build/signoff/ceb`` (``CLOCK_CHECK_BUILD`` names another build
+folder), and ``make signoff`` runs them after the command has finished. Their limits are in
+``signoff/clock_tree.tcl``.
+
+The insertion delay check averages the clock arrival at the slow corner, in functional mode with
+propagated clocks, over the same pins as the signoff command's clock arrival figures: every clock
+pin that ``all_registers`` returns, except those of the SRAMs and of registers whose output is a
+clock, each taken midway between its early and late arrival. It also fails when its mean differs
+by more than 1 ps from ``mean_clock_arrival`` of the constraints. The leaf net check fails on every
+net that reaches a flip-flop clock pin and also a cell that passes the clock on (an output of the
+cell drives a load), and on an SRAM whose clock pins are not alone on net ``sram_clock_K`` from
+buffer ``sram_clock_buffer_K``. Dummy load inverters of the tree builder and antenna diodes drive
+nothing, so they are allowed on a leaf net.
+
+Run release_1_1b was the bad input for both, with its build folder as ``CLOCK_CHECK_BUILD``::
+
+    clk_evt  registers  8776  minimum 2.883  mean 3.419  maximum 3.928 ns  limit 2.40 ns  over
+    clk_link registers   229  minimum 1.114  mean 1.137  maximum 1.183 ns  limit 1.14 ns  within
+    clock-insertion FAIL: 1 of 2 clocks over their mean insertion delay limit
+
+    net clknet_7_99_0_clk_evt_regs: 3 register clock pins, also drives 1: clkbuf_leaf_358_clk_evt_regs (sg13g2_buf_16)
+    9005 register clock pins on 2032 nets, 8 SRAM macros
+    clock-leaf-nets FAIL: 45 nets drive register clock pins and cells that pass the clock on, 0 SRAM branch faults
+
+The 45 nets are upper levels of the tree: 39 of the clk_evt register tree with 45 register clock
+pins, and 6 below the clock gate of ``u_matcher.u_window_gate`` with 8, each also driving one to
+four leaf buffers (sg13g2_buf_16). The SRAM branches of that run pass, so they were checked on a
+copy of its database, written in the build folder, in which one register's clock pin was moved
+onto ``sram_clock_5`` and ``B_CLK`` of the channel 2 SRAM onto the leaf net
+``clknet_leaf_87_clk_evt_regs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - run release_1_1b
+     - ``clock-insertion FAIL: 1 of 2 clocks over their mean insertion delay limit``
+   * - run release_1_1b
+     - ``clock-leaf-nets FAIL: 45 nets drive register clock pins and cells that pass the clock on, 0 SRAM branch faults``
+   * - release_1_1b database with the two SRAM branch faults
+     - ``SRAM branch: gen_channel\[2\].u_buffer.u_sram/B_CLK is on net clknet_leaf_87_clk_evt_regs, not on sram_clock_2``,
+       ``SRAM branch: sram_clock_5 also drives gen_front\[0\].u_candidate_queue.compare_free\[0\]$_DFF_PN1_ (sg13g2_sdfrbpq_1)/CLK``,
+       ``clock-leaf-nets FAIL: 47 nets drive register clock pins and cells that pass the clock on, 2 SRAM branch faults``
+   * - release_1_1b database without the slow SPEF
+     - ``clock-insertion FAIL: openroad exit 1 before the verdict``, after
+       ``register_latency: .../parasitics/slow_1p08V_125C.spef does not exist``
+   * - no final database
+     - ``clock-leaf-nets FAIL: openroad exit 1 before the verdict``
+
+Neither check has passed on a layout yet, because no run has been built with the release 1.2
+clock tree. The shared part of ``flow/integration/clock_latency.tcl`` moved into
+``flow/integration/register_latency.tcl``, and on run release_1_1b at the slow corner the script
+wrote the same latency file as before the move.

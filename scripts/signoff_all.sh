@@ -123,6 +123,10 @@ fi
 printf '%-20s %6d s  %s\n' signoff "$(cat "$out/signoff.seconds")" "$status" | tee -a "$out/summary.txt"
 grep -h "^SIGNOFF" "$out/signoff.log" | tee -a "$out/summary.txt"
 
+# clock tree targets on the database and slow parasitics that the signoff command wrote
+step clock_insertion make --no-print-directory clock-insertion
+step clock_leaf_nets make --no-print-directory clock-leaf-nets
+
 # hand-off views
 step handoff make --no-print-directory handoff HANDOFF_ODB="$results/6_final.odb" HANDOFF_GDS="$results/6_final.gds" HANDOFF_NETLIST="$results/6_final.v"
 

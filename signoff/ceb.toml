@@ -49,6 +49,16 @@ gds = "build/flow/results/ihp-sg13g2/ceb/eco2/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# power on the workload at typical, from the clock tree plan (specification, Clock tree)
+[[goal]]
+figure = "clock_power_mw"
+max = 22.0
+
+[[goal]]
+figure = "power_mw"
+max = 48.0
+
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -70,10 +70,11 @@ Required tools: the installed `signoff` command (the project's sign-off), Verila
 | `make signoff` | flow, ECO, the signoff command and every own check below, with a summary in build/signoff_all |
 | `make scan-shift`, `make reset-xcheck` | scan shift through every chain, and the four-state reset simulation, on the final netlist |
 | `make gds-topmetal2`, `make gds-antenna` | no TopMetal2 and the TM2.bR spacing, and the stricter antenna deck, on the final GDS |
+| `make clock-insertion`, `make clock-leaf-nets` | the mean clock insertion delay of each clock at the slow corner against the limits in signoff/clock_tree.tcl, and every register clock pin on a leaf net with each SRAM on its own branch, on the signoff command's database and parasitics (`CLOCK_CHECK_BUILD=FOLDER` for another build folder) |
 | `make flow-layout-check` | outline, utilization, macros, keep-outs, pin sides and order, and the pin table on the final database |
 | `make flow-layout-picture`, `make flow-congestion-picture`, `make flow-picture` | pictures of the final layout, its congestion map and the placement, drawn in build/flow/pictures |
 | `make runs-pictures` | copies those pictures into runs/ (no other target writes a committed file) |
-| `make crossing-check`, `make xcheck` | the flush and crossing check at 13 clock-period pairs from 1:4 to 4:1, and the four-state check of the RTL |
+| `make crossing-check`, `make xcheck` | the flush and crossing check at 13 clock-period pairs from 1:4 to 4:1 and at 5 of them with each period varying up to 10% above its nominal, and the four-state check of the RTL |
 | `make crossing-check-1.0` | the crossing check on the release 1.0 handshake at ratios 1.5 and 1.59, which must fail |
 | `make crossing-proof` | the SymbiYosys proof of the flush handshake and both FIFOs at the period pairs 1:1, 1.5:1 and 1:4: `make crossing-proof-whole` and `make crossing-proof-parts` (over an hour on 6 threads) |
 | `make crossing-proof-whole` | phase with free clocks and pointer clears at the three pairs, on the whole model |
@@ -83,5 +84,6 @@ Required tools: the installed `signoff` command (the project's sign-off), Verila
 | `make handoff` | routed database, GDS, LEF, Liberty and SPEF per corner, netlists, SDC by mode, pin table and the sky130 reference's netlist, excerpts and comparison in build/handoff/views, with a manifest; the LEF and Liberty views are read back into OpenROAD |
 | `make handoff-pin-doc` | the pin table of doc/integration.rst, from the hand-off views |
 | `make integration-figures INTEGRATION_RUN=NAME` | the generated tables of doc/integration.rst (insertion delays, supply pins, IR drop, scan chains, SRAM tie-offs) from a run's build folder |
+| `make clock-power INTEGRATION_RUN=NAME` | the clock network power of a run's build folder by tree level, part of the tree, clock gate and RTL unit, and its longest clock routes, written under build/integration (runs/clock_power_1_1.rst) |
 
 `build/` is a link to a folder outside the checkout and is never committed. Documents are in doc/ (specification, interface, integration notes, design review, release notes) and run records in runs/.
