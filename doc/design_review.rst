@@ -197,17 +197,17 @@ On run cts_e the clk_evt registers arrive at 2.174 ns on average at slow (1.871 
    * - C3
      - The k-means split in cts_prepare.tcl sets the number of groups from the span and the count, but bounds neither group. Of the 297 gate copies on run cts_e, 47 span more than 400 um (up to 570 um), and three copies of u_matcher.u_window_gate hold 74, 80 and 99 registers. The tree builder gave each of those three a root buffer (clkbuf_0_u_matcher.u_window_gate.gated_clk_1, _4 and _5) with a fanout of 16 against the Liberty limit of 8. repair_design leaves clock nets alone, so the violation reaches sign-off.
      - serious
-     - a group over 64 registers or 400 um is split again along its longer side until both bounds hold, and the post-tree hook stops on any clock buffer with more than 8 loads
+     - fixed: cts_prepare.tcl halves a gate's registers at the median of the longer side until every group holds at most 64 registers within a half-perimeter of 400 um (207 copies on the release 1.1 placement, run cts_h, where no clock net drives more than 8 loads). The hook does not stop on a clock fanout over 8, which the signoff command's electrical check reports
      - the electrical check of the signoff command (fanout, clock nets included)
    * - C4
      - Each gate copy joins the original's enable and test-enable nets without a buffer, and stands at the centre of its registers, away from the enable logic. On run cts_e, 29 such nets have more than 8 loads (enable nets up to 15, test-enable nets up to 24, and up to 2,240 um across). The worst clock-gating setup slack at slow is +0.043 ns (u_framer.u_word_gate.u_gate_1/GATE). The post-tree hook runs no repair_design, so these nets stay unbuffered until the repair after global routing.
      - minor
-     - post_cts.tcl runs repair_design before repair_timing
+     - fixed: post_cts.tcl runs repair_design before repair_timing (run cts_h: 43 fanout and 9 capacitance violations, 104 buffers in 59 nets)
      - the electrical check (fanout); timing gating setup at slow
    * - C5
      - Clock slew at typical. On run cts_e, 9,003 of the 9,005 register clock pins stay below 80 ps. The other two are single registers on nets that also drive leaf buffers: 143.7 ps on clknet_7_42__leaf_clk_evt_regs (sg13g2_buf_16, 934 um across) and 113.9 ps on clknet_7_114__leaf_clk_evt_regs. The leaf-net step of the post-tree hook moves such registers, but it has not yet run on a built tree, and run cts_e still has 23 such nets, which the leaf-net check (flow/integration/clock_leaves.tcl) reports on its database. Inside the tree, the root buffer drives the trunk (clk_evt_root, about 800 um to clkbuf_0_clk_evt) with 187 ps at typical and 220 ps at slow, against the plan's rule of a repeater every 500 um. The level-2 nets that feed the SRAM branches reach 232 ps at typical and 312 ps at slow. Gate outputs reach 108 ps and leaf buffers 98 ps, and the SRAM branch nets stay at 29 to 42 ps at typical.
      - minor
-     - a second sg13g2_buf_16 in the gap near the column's west edge halves the trunk, and C2 shortens the SRAM feeds. The register pins need no change once the leaf-net step has run.
+     - fixed for the trunk: post_cts.tcl puts a second sg13g2_buf_16 at the gap's west mouth (x = 435 um) for the sinks more than 500 um from the pin. The leaf-net step left no register on a net with leaf buffers in runs cts_g and cts_h. The SRAM feeds are as in C2
      - the clocks check (register clock pins at typical, 150 ps); ``make clock-leaf-nets``. Slew inside the tree is held only to Liberty's 2.5 ns by the electrical check.
    * - C6
      - Hold in shift at fast. Chains are stitched by location before the gates are copied, so neighbours sit on different leaf nets, gate copies and branches. Of the 8,997 neighbour pairs on run cts_e, 2,036 share a leaf net and 557 a gate copy (skew within 16 ps). There are 1,035 ungated pairs (up to 0.107 ns), 27 pairs on different copies of one gate (up to 0.109 ns) and 5,342 pairs on different gates (up to 0.196 ns at fast, 0.355 ns at slow). The scan-input paths carry 265 buffers. Their worst hold slack in shift at fast is +0.050 ns, and the worst of all is +0.027 ns (a hit input register), with 47 paths under 0.05 ns.
