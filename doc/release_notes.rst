@@ -1,6 +1,90 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 gives the block a clock tree designed for power and insertion delay (Specification, Clock tree), and flow estimates that agree with the signoff extraction. Function does not change: the RTL, the testbench and the directed cases are those of release 1.1. Its figures so far come from run candidate_1_2, ``make signoff`` of commit c96db1a in a clean checkout, which passed every check but the record of the figures that the release moves (runs, Run candidate_1_2). ``--record`` on its results renewed runs/signoff.csv. The release run, a clean ``make signoff`` of the commit that holds the renewed record followed by ``--release``, has not been made yet. Release 1.1 can still be rebuilt from its commit.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change
+   * - clock tree
+     - a root buffer at each clock pin and a repeater every 500 um on the trunk; clock gates placed at the centre of their registers and cloned until each copy serves at most 64 registers within a half-perimeter of 400 um; leaf clusters of 8 within 60 um on sg13g2_buf_4, branch levels on sg13g2_buf_8 every 500 um at most, no dummy loads; every register clock pin on a leaf net (flow/config.mk, flow/cts_prepare.tcl, flow/post_cts.tcl)
+   * - flow parasitics
+     - flow/set_rc.tcl gives every stage the signoff extraction's wire resistance and via resistance, fitted layer capacitance and the slow and fast scaling; the final report reads one scaled SPEF per corner (runs, Parasitics correlation)
+   * - flow constraints
+     - data slew at most 1.0 ns in the flow SDC, since the global-route estimate misread slower nets (runs, Run trial_1_2); the signoff modes are unchanged
+   * - own checks
+     - ``make signoff`` checks the mean clock insertion delay at slow (clk_evt at most 2.40 ns, clk_link at most 1.14 ns) and that register clock pins hang only on leaf nets; the signoff configuration holds clock power at most 22.0 mW and power at most 48.0 mW as goals
+   * - crossing check
+     - 15 more runs with each clock's period varying from cycle to cycle up to 10% above nominal, at 1:1, 1.5 and 4 both ways (123 runs)
+   * - documents
+     - the interface and the integration notes state the period steadiness that the proof and the crossing check support; the specification has the clock tree plan; the design review has its rows C1 to C8
+
+What chip integration sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2 (run candidate_1_2)
+   * - clk_evt mean insertion delay, slow / typical / fast
+     - 3.42 ns at slow
+     - 2.24 / 1.43 / 0.97 ns
+   * - clk_link mean insertion delay, slow / typical / fast
+     - 1.14 ns at slow
+     - 0.94 / 0.60 / 0.41 ns
+   * - clock period steadiness
+     - not stated
+     - each period within nominal and 10% above it, from cycle to cycle (Interface, Resets and flushes)
+   * - clock pins, other ports, outline, macros, power grid, port budgets
+     - as delivered
+     - unchanged; the port budgets count from the new mean arrival
+
+Figures that moved (signoff command on the final layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (release_1_1b)
+     - Release 1.2 (candidate_1_2)
+   * - clock power on the workload at typical
+     - 31.79 mW
+     - 18.64 mW
+   * - power on the workload at typical
+     - 56.91 mW
+     - 43.76 mW
+   * - clock pin slew at typical
+     - 96.9 ps
+     - 106.4 ps
+   * - setup at slow before the ECO / after it
+     - -0.818 / +0.063 ns
+     - +0.271 / +0.402 ns
+   * - hold at fast
+     - +0.050 ns
+     - +0.050 ns
+   * - cell area
+     - 1,155,400 um2
+     - 1,116,683 um2
+   * - static IR drop
+     - 0.12% VDD, 0.13% VSS
+     - 0.11%
+
+Not checked
+~~~~~~~~~~~
+
+* The routed detour of the tree's first levels round SRAMs 3 and 4, and the SRAM clock lead after routing, are not measured on their own (Design review, rows C1 and C2). The insertion-delay check, the port-register check and hold at every corner see their effect.
+* The crossing check's runs with varying periods did not fail with periods up to 4 times nominal either, so they do not find the proof's counterexamples for periods that change by a factor of 3 to 4.
+* The other items of release 1.1's Not checked still stand.
+
 Release 1.1
 -----------
 

@@ -71,8 +71,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # global route: diodes beside the macro pins, then layer adjustments; repair works on the worst
-# half of the failing endpoints, because setup reads about 0.6 ns worse here than on extracted
-# wires, and a full repair stalled at -0.67 ns for over 1,000 passes
+# half of the failing endpoints, because with the platform's wire values a full repair stalled at
+# -0.67 ns for over 1,000 passes
 export CEB_FLOW_DIR = $(FLOW_DIR)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export TNS_END_PERCENT = 50

@@ -36,3 +36,5 @@ eco_1_1,eco2 (both ECO rounds of 6b02dc4 on release_1_1's routed base; full sign
 candidate_1_1,eco2 (make signoff of 3b77155 in a clean clone; then signoff run --release and --record),0.063,0,0.050,0,0,1.1554e+06,SIGNOFF PASS: 30 passed with and without --release; --record wrote runs/signoff.csv unchanged; make signoff exit status 2 on the proof only; reference 12 of 12; 56.91 mW; drop 0.12% VDD and 0.13% VSS; not released
 release_1_1b,eco2 (make signoff of 6d14740 in a clean clone; then signoff run --release and --record),0.063,0,0.050,0,0,1.1554e+06,SIGNOFF PASS: 30 passed; make signoff exit status 0 with every own check passing; proof 4 of 4 whole and 116 of 116 parts; reference 12 of 12 and 20791 words equal; same final database as candidate_1_1; 56.91 mW; released as 1.1
 parasitics_correlation,6_report of release_1_1b base again with flow/set_rc.tcl and flow/final_corners.tcl (no new layout),-0.818,-6.40,-0.033,,,,flow final report equal to the signoff command's parasitics (-0.117 ns before); global-route estimate on 5_1_grt -0.256 ns (-0.037 before); setup at slow and hold at fast in the flow SDC
+trial_1_2,eco2 (make signoff of the working tree at 2edc089 without the review fixes C3 to C5 and without the proof),0.294,0,0.050,0,0,1.0773e+06,"first layout with the release 1.2 tree; SIGNOFF FAIL on electrical (clock fanout 16, review row C3) and record; -0.434 ns before the ECO; clock power 15.78 mW, power 40.61 mW; clk_evt 1.930 ns and clk_link 0.935 ns mean at slow; clock slew 141.0 ps; own checks pass"
+candidate_1_2,eco2 (make signoff of c96db1a in a clean clone),0.402,0,0.050,0,0,1.1167e+06,"SIGNOFF FAIL on the record only (29 passed); every own check passed; proof 4 of 4 whole and 116 of 116 parts; crossing check 123 of 123; reference 12 of 12 and 20791 words equal; +0.271 ns before the ECO; clock power 18.64 mW, power 43.76 mW; clk_evt 2.238 ns and clk_link 0.935 ns mean at slow; clock slew 106.4 ps; --record renewed runs/signoff.csv"

@@ -2,13 +2,26 @@
 
 ALCESTER-CEB is the coincidence-window event builder of an eight-channel spectroscopy digitizer. It stamps each front-end hit with a coarse time, keeps it in that channel's 512 x 32 SRAM buffer, decides one candidate per clk_evt cycle against a programmable coincidence window with majority, required and veto masks, merges accepted events into timestamp order and sends them as 64-bit words to the readout link through an asynchronous FIFO. Configuration and read-backs travel in-band on the link. The block is implemented flat on IHP SG13G2 at 115 MHz, and the same RTL is synthesized on sky130hd at 80 MHz as a reference.
 
-![routed layout after the timing ECO, run release_1_1b](runs/layout.png)
+![routed layout after the timing ECO, run candidate_1_2](runs/layout.png)
 
 **Release 1.1** (built from commit 6d14740, recorded in 33db833) is the released version (runs/release_1_1.rst, doc/release_notes.rst). It reworks the reset and flush handshake between clk_evt and clk_link so that it holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1, whatever the reset timing (Interface, Resets and flushes; Design review, rows F1 to F13). Its release run, release_1_1b, was `make signoff` of that commit in a clean checkout with an empty HOME and an empty build folder: it printed `SIGNOFF PASS ceb: 30 passed`, every own check passed, including the proof of the handshake, and it ended with `make signoff exit status 0`. `signoff run signoff/ceb.toml --release` on its results printed `SIGNOFF PASS ceb: 30 passed` and exited with status 0. Release 1.0 (built from commit 95a4fa8, recorded in 3c43d62) can still be rebuilt from its commit.
 
+**Release 1.2** is in preparation (doc/release_notes.rst, Release 1.2; runs/release_1_2.rst). It gives the block a clock tree designed for power and insertion delay (Specification, Clock tree) and flow estimates that agree with the signoff extraction; function is unchanged. Run candidate_1_2, `make signoff` of commit c96db1a in a clean checkout with an empty HOME and an empty build folder, passed every check of the signoff command but the record of the moved figures (`SIGNOFF FAIL ceb (not signed off): 29 passed; failed: record`, `make signoff exit status 2`) and every own check, the proof included. `--record` on its results renewed runs/signoff.csv. The release run of the commit that holds it has not been made yet, so release 1.1 remains the released version.
+
+| Release 1.2 target | Release 1.1 (release_1_1b) | Target | candidate_1_2 |
+|---|---|---|---|
+| clock power, workload at typical | 31.79 mW | at most 22.0 mW | 18.64 mW |
+| power, workload at typical | 56.91 mW | at most 48.0 mW | 43.76 mW |
+| clk_evt mean insertion delay at slow, all registers | 3.42 ns | at most 2.40 ns | 2.238 ns |
+| clk_link mean insertion delay at slow, all registers | 1.14 ns | at most 1.14 ns | 0.935 ns |
+| clock pin slew at typical | 96.9 ps | at most 150 ps | 106.4 ps |
+| register clock pins on a net that also drives clock buffers or gates | 45 nets | none | none |
+| setup at slow, both modes / hold at every corner | +0.063 / +0.050 ns | at least 0 | +0.402 / +0.050 ns |
+| setup at slow on the routed database before the ECO | -0.818 ns | no worse than -0.15 ns | +0.271 ns |
+
 ## Targets and results
 
-Figures are from run release_1_1b, `make signoff` of commit 6d14740: the signoff command on the final layout after its two ECO rounds (flow variant eco2) and the project's own checks, unless the run column says otherwise. Its final database is byte for byte that of the earlier run candidate_1_1. runs/signoff.csv holds the same figures: `signoff run signoff/ceb.toml --record` on the results of run release_1_1b rewrote it with no change.
+The table below is release 1.1's. Figures are from run release_1_1b, `make signoff` of commit 6d14740: the signoff command on the final layout after its two ECO rounds (flow variant eco2) and the project's own checks, unless the run column says otherwise. Its final database is byte for byte that of the earlier run candidate_1_1. runs/signoff.csv holds the same figures: `signoff run signoff/ceb.toml --record` on the results of run release_1_1b rewrote it with no change.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,18 +52,22 @@ Figures are from run release_1_1b, `make signoff` of commit 6d14740: the signoff
 
 Release 1.1 closes the reworked flush handshake (doc/release_notes.rst, Release 1.1): the handshake and its review rows, the crossing check at 13 clock-period pairs with a cycle-by-cycle model of the handshake, the start-while-matching round of test=restart, the complete SymbiYosys proof at three period pairs, the ECO rounds that buffer one-size drivers and SRAM pins and fix hold misses with delay cells (runs/eco_1_1.rst), and `make signoff` writing only under build/. Nothing is open in signoff/pending or tb/pending.
 
+For release 1.2 the clock tree plan, its review (Design review, rows C1 to C8), the release 1.1 clock power analysis (runs/clock_power_1_1.rst), the tree trials (runs/clock_tree_1_2.rst), the parasitics correlation (runs/parasitics_correlation.rst), the crossing check with varying periods and the period-steadiness statement (Interface, Resets and flushes) are done, and run candidate_1_2 met every target of the release. Open: the release run of the commit with the renewed record, and `--release` on its results. Review rows C1 and C2 (the tree's detour round SRAMs 3 and 4 and the SRAM clock lead after routing) are left as they are, covered only by the insertion-delay, port-register and hold checks.
+
 `make signoff` (scripts/signoff_all.sh) chains the flow, the ECO, the signoff command and the own checks, and ends with `make handoff`. Each ECO round is kept while its input database, constraints, SPEF (without the date line) and flow settings are unchanged, so a rerun on an unchanged checkout goes straight to the signoff command.
 
 ## Known weaknesses
 
-- The clock tree leaves some register clock pins on upper-level nets of the clk_evt tree, up to 750 um from their buffer. The ECO moves a pin to the nearest leaf only where its clock slew at the slow corner is over 150 ps (one pin in run eco_1_1), so the others keep their long wires.
+- The clock tree's first branch points stand in the pin channels of pairs 2/3 and 4/5, so the wires from its root in the gap between channels 3 and 4 go round SRAMs 3 and 4, and some SRAM branch feeds go round two macros (Design review, rows C1 and C2). The detour and the SRAM clock lead after routing are not measured on their own; only the insertion-delay, port-register and hold checks see them.
+- The clock tree's insertion delay and power come from the tree builder with settings and two hooks; its trunk and taps are not placed by script, so they follow the sinks of each placement.
 - repair_timing's trial moves leave the nets that they restore on placement estimates, on which a port's net read 48 ps slower than extracted, so the session can count a hold path as repaired with no change (runs/eco_1_1.rst). Each round therefore adds a delay cell at every hold miss on the extracted parasitics before the repair runs. The second round's setup repair reported +0.302 ns where the signoff command read +0.063 ns.
 - The bench's latency check assumes an idle link path and does not see words of earlier events still in the link FIFO. With clk_link at 34.8 ns against clk_evt at 8.70 ns (4:1), test=restart fails it (first record 1,625.5 ns after its window against a limit of 330.6 ns). The bench's default runs use 8.70 and 8.0 ns and are not affected.
 - The proof of the flush handshake (runs/crossing_proof.rst, Complete proof) covers fixed clock periods at the pairs 1:1, 1.5:1 (clk_evt slower) and 1:4 (clk_evt faster) in solver steps; the pairs with clk_link the faster clock and other ratios rest on `make crossing-check`. stale, order and bound are proven on a split model whose FIFO tasks assume lemmas proven on the flush control, each link FIFO task takes one slot of the chosen word, and every task that must pass runs ABC's dprove reductions before pdr. With clocks whose period may change by a factor of 3 to 4 from one cycle to the next, pdr finds counterexamples for stale, order and bound, which no fixed-period timing fits.
 - Both clocks must run through either reset and until the flush ends. With a clock stopped during the other domain's reset, the proof finds a pointer clear while the other side is open (`make crossing-proof-stop`, Design review row F13).
 - A reset moves a phase from released (01) to blocked (10) in one step, so the other side can capture a mix for one cycle. The receiving steps take it as the old or the new value or wait one more cycle (Interface, Resets and flushes). The crossing check counts such captures (reset_mixes) and accepts them only across a reset, and the proof lets each first stage take either value of a changing bit.
 - Mutants of the signoff command's draw that survive its bench in run release_1_1b: 3 of 30, and 2 of 20 on control logic (27 of 30 and 18 of 20 caught). One more was caught there since run release_1_1: the listening term of the clk_link side (its ports opened before it had joined) fails the bench's check that cmd_ready, once up after a flush, falls again only on a full command FIFO or a reset. Three handshake mutants (a stuck value where the clk_link side stops answering, its pointer clear without the listening term, and its join in the step that lowers the request) fail `make crossing-check`, whose model now follows each side's published levels and pointer clear against the handshake tables, but not the signoff command's bench, because the specification allows what they do at the block's ports. The event-queue index bit (step 6 of the protect search) needs 7 unfetched events, which the default candidate depth of 2 cannot build against a leaf FIFO of 4, so it is taken as equivalent at that depth, without a proof; depth 3 and up were not tried. test=timebase catches the timebase bit 23 in `make bench` (2^23 idle cycles), which does not fit the signoff command's 40 s bench runs.
-- The flow's own timing reports read the technology LEF's via resistances and were 0.5 ns more hopeful than the signoff command at the slow corner (runs/route_5.rst), so repair is done on the signoff command's parasitics.
+- The flow's final report now reads one scaled extraction per corner and equals the signoff command's setup figure (runs/parasitics_correlation.rst, which also corrects the via-resistance explanation of runs/route_5.rst). The global-route estimate still read 0.56 ns more hopeful than the extraction on the worst path of the release 1.1 layout, because layer values can't follow local wiring density; the flow therefore limits data slew to 1.0 ns. flow/set_rc.tcl names the corners slow and fast, so a flow session with other corner names stops on it, and its values without a corner also reach the flow's own IR-drop analysis (the signoff command uses the kit's).
+- The crossing check varies each clock's period by up to 10% above nominal (Interface, Resets and flushes). Its random runs passed even with periods up to 4 times nominal, on the release 1.0 handshake too, so they do not find the proof's counterexamples for periods that change by a factor of 3 to 4 (runs/crossing_check.rst).
 - The ECO's session reads new and changed nets on placement estimates, which were 0.18 ns more hopeful than the extracted wires in one round (+0.111 ns in the session, -0.069 ns at sign-off). It therefore repairs to a 0.3 ns margin and chooses drivers at limits 5% tighter. A round after the first cannot insert buffers through repair_timing (RSZ-0074 on the first round's reroutes), so it only sizes gates and swaps pins there. The buffers beside one-size drivers and SRAM pins and the delay cells at hold misses are inserted by the round's own edits, which every round makes.
 - The routes beside the SRAM column are sensitive to the vertical tracks left to global routing. With Metal2 at 0.65 and Metal4 at 0.15 a route missed setup by 4.4 ns (runs/route_3.rst).
 - The kit's own TM2.bR code missed two wide TopMetal2 lines 3 um apart in a generated case (runs/own_checks.rst). The block draws nothing on TopMetal2, and the project's script measures the rule.
