@@ -76,7 +76,7 @@ Figures that moved (signoff command on the final layout):
      - 1,116,683 um2
    * - static IR drop
      - 0.12% VDD, 0.13% VSS
-     - 0.11%
+     - 0.11% VDD, 0.09% VSS
 
 Not checked
 ~~~~~~~~~~~
