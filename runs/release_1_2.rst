@@ -20,8 +20,12 @@ whenever a recorded figure moves, and four did::
    fail power_mw: 43.76, recorded as 56.914 (within 1.14)
    fail setup_slack_ns: 0.40223, recorded as 0.062712 (within 0.174)
 
-``signoff run signoff/ceb.toml --record`` on its results renewed runs/signoff.csv (below). A
-release run of the commit that holds the renewed record is still to be made.
+``signoff run signoff/ceb.toml --record`` on its results, in the clone with an empty HOME,
+printed ``SIGNOFF PASS ceb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``
+and exited with status 0. It wrote 16 figures to runs/signoff.csv, among them power_mw 43.76,
+setup_slack_ns 0.40223, hold_slack_ns 0.050173, cell_area_um2 1.1167e+06 and excepted_endpoints
+5148, and that file is committed. A release run of the commit that holds the renewed record is
+still to be made.
 
 The tree step and the ECO rounds reported::
 

@@ -88,6 +88,8 @@ Required tools: the installed `signoff` command (the project's sign-off), Verila
 | `make scan-shift`, `make reset-xcheck` | scan shift through every chain, and the four-state reset simulation, on the final netlist |
 | `make gds-topmetal2`, `make gds-antenna` | no TopMetal2 and the TM2.bR spacing, and the stricter antenna deck, on the final GDS |
 | `make clock-insertion`, `make clock-leaf-nets` | the mean clock insertion delay of each clock at the slow corner against the limits in signoff/clock_tree.tcl, and every register clock pin on a leaf net with each SRAM on its own branch, on the signoff command's database and parasitics (`CLOCK_CHECK_BUILD=FOLDER` for another build folder) |
+| `make tree-estimate TREE_ODB=FILE` | a database's clock tree before routing from placement estimates: mean, earliest and latest register clock arrival at slow, and the tree cells' power at typical with a signed-off run's workload activity (runs/clock_tree_1_2.rst) |
+| `make flow-parasitics-correlation` | setup and hold of one routed layout on the flow's estimates, with the platform's and the project's wire values, against the signoff command's parasitics (runs/parasitics_correlation.rst) |
 | `make flow-layout-check` | outline, utilization, macros, keep-outs, pin sides and order, and the pin table on the final database |
 | `make flow-layout-picture`, `make flow-congestion-picture`, `make flow-picture` | pictures of the final layout, its congestion map and the placement, drawn in build/flow/pictures |
 | `make runs-pictures` | copies those pictures into runs/ (no other target writes a committed file) |
