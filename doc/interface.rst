@@ -112,7 +112,7 @@ Hits and busy
 
 A hit on channel k is taken on a rising edge of clk_evt at which fe_hit_valid[k] is high and fe_busy[k] is low. A hit presented while fe_busy[k] is high is dropped and counted in DROPS[k]. The front-end has no other flow control.
 
-The timebase is a 48-bit count of clk_evt cycles. It is 0 in the first cycle after the clk_evt domain leaves reset and increases by one every cycle. A hit taken at the edge that ends cycle n gets the coarse time n. Its time is t = {coarse, fine}, a 52-bit count of sixteenths of a cycle. The record kept in the channel buffer is {coarse[13:0], fine[3:0], energy[13:0]}.
+The timebase is a 48-bit count of clk_evt cycles. The clk_evt domain leaves reset at the second rising edge of clk_evt that samples rst_evt_n high, which begins cycle 0. The timebase is 0 in cycle 0 and increases by one every cycle. A hit presented before cycle 0 is neither taken nor counted. A hit taken at the edge that ends cycle n gets the coarse time n. Its time is t = {coarse, fine}, a 52-bit count of sixteenths of a cycle. The record kept in the channel buffer is {coarse[13:0], fine[3:0], energy[13:0]}.
 
 fe_busy[k] is a register output. It is high while any of the following holds:
 
@@ -170,7 +170,7 @@ Every output word is 64 bits. Bits 63:60 give its type. Fields not listed are 0.
 
 An event is header 0, header 1 and then its records in time order. Records of equal time are ordered by channel. Record times are compared as the signed 18-bit difference of {coarse[13:0], fine[3:0]}, which is exact because an event spans less than 2^17 sixteenths, so an event across a wrap of coarse[13:0] keeps its order. Events leave in the order of their candidates. The event number counts accepted events from 0 after rst_evt_n and wraps at 2^32.
 
-Read-back words never fall inside an event. Their position among events is free, and they leave in the order of their commands.
+Read-back words never fall inside an event. A read-back word follows the event being framed and goes ahead of every later event, and read-back words leave in the order of their commands.
 
 Command packets
 ---------------
@@ -221,7 +221,7 @@ A packet is a header word followed by at most one data word. Bit 31 of a header 
      - [15:0] restart number
      - ends the discard state that follows a flush, when the number equals the latest restart number
 
-Other opcodes are ignored. A header that arrives where a data word is expected ends the unfinished packet, which is dropped, and starts a new one. A data word that arrives where a header is expected is dropped. Packets are executed in order, one at a time. A READ or HISTORY waits until its read-back word can be written into the link FIFO, so a stalled link stops the command stream (cmd_ready falls when the command FIFO of 4 words is full).
+Other opcodes are ignored, and so are bits 30:16 of a data word. A header that arrives where a data word is expected ends the unfinished packet, which is dropped, and starts a new one. A data word that arrives where a header is expected is dropped. Packets are executed in order, one at a time. A READ or HISTORY waits until its read-back word can be written into the link FIFO, so a stalled link stops the command stream. The waiting READ or HISTORY is held in the decoder, and the command FIFO takes 4 more words behind it before cmd_ready falls.
 
 Registers
 ---------
@@ -322,12 +322,12 @@ Addresses are word addresses. Writes to read-only and unused addresses are ignor
      - 0
      - snapshot copies of 0x020 to 0x034
 
-Counters are 32 bits wide and wrap. A claimed candidate is neither accepted nor rejected. The snapshot takes every counter and the timebase from one and the same cycle s, the value that SNAP_TIME_LOW and SNAP_TIME_HIGH then hold. HITS and DROPS count a hit two cycles after it is presented, so the snapshot holds the hits taken and dropped in cycles up to s - 2. The decoder executes the packet after a SNAPSHOT two cycles after the snapshot cycle at the earliest, and the fetcher holds a history request for one cycle before it reads. A HISTORY that follows a SNAPSHOT directly therefore reads the buffer in cycle s + 3, or later while its channel's read port is busy, and returns every record written up to and including that cycle.
+Bits outside a register's field are ignored on write and read as 0. Counters are 32 bits wide and wrap. A READ of WORDS returns the count in the cycle in which the decoder executes it, which leaves out its own read-back word. A claimed candidate is neither accepted nor rejected. The snapshot takes every counter and the timebase from one and the same cycle s, the value that SNAP_TIME_LOW and SNAP_TIME_HIGH then hold. HITS and DROPS count a hit two cycles after it is presented, and ACCEPTS and REJECTS count a decision two cycles after the cycle in which it is made, so the snapshot holds the hits taken and dropped and the decisions made in cycles up to s - 2. The decoder executes the packet after a SNAPSHOT two cycles after the snapshot cycle at the earliest, and the fetcher holds a history request for one cycle before it reads. A HISTORY that follows a SNAPSHOT directly therefore reads the buffer in cycle s + 3, or later while its channel's read port is busy, and returns every record written up to and including that cycle. The record of a hit taken at the edge that ends cycle n counts as written in cycle n + 1.
 
 Run and stop
 ------------
 
-After rst_evt_n the block is stopped and idle. It starts in the first cycle in which CTRL.run is 1 and STATUS.idle is 1: the active matching registers are then loaded from the staged ones, STATUS.running rises and fe_busy falls on the enabled channels. Clearing CTRL.run stops the block: every fe_busy rises in the next cycle, the pending candidates are decided as their windows close, and the queued events are completed. STATUS.idle rises when nothing is left. fe_busy rises one cycle after the decoder executes the write that clears CTRL.run, and falls one cycle later than that after the write that starts an idle block, which first loads the active copies. A run bit set again before the block is idle takes effect only once the block is idle, so a decision never mixes two configurations, however soon writes follow a stop.
+After rst_evt_n the block is stopped and idle. It starts in the first cycle in which CTRL.run is 1 and STATUS.idle is 1: the active matching registers are then loaded from the staged ones and fe_busy falls on the enabled channels. Clearing CTRL.run stops the block: every fe_busy rises in the next cycle, the pending candidates are decided as their windows close, and the queued events are completed. STATUS.running is 1 from the cycle after the start up to and including the cycle in which the decoder executes the write that clears CTRL.run. STATUS.idle is 0 while the block is running and is 1 only while it is stopped and nothing is left. fe_busy rises one cycle after the decoder executes the write that clears CTRL.run, and falls one cycle later than that after the write that starts an idle block, which first loads the active copies. A run bit set again before the block is idle takes effect only once the block is idle, so a decision never mixes two configurations, however soon writes follow a stop.
 
 Resets and flushes
 ------------------
@@ -341,7 +341,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
      - clk_evt domain
      - clk_link domain
    * - rst_evt_n alone
-     - every register returns to its reset value, configuration and counters included; fe_busy high
+     - every register returns to its reset value, configuration, counters and each channel's buffer write address included; fe_busy high; the buffers keep their contents except the records of hits taken at the last two clk_evt edges before the assertion, which are lost
      - the word on the link is held until taken, then link_evt_valid stays low and cmd_ready low until the flush ends; registers keep their values
    * - rst_link_n alone
      - configuration, counters and queues are kept; fe_busy high and hits dropped until the flush ends; the event being framed is abandoned
@@ -405,7 +405,7 @@ The minimum length of rst_evt_n is 2 cycles of clk_evt and that of rst_link_n 2 
 
 The flush ends at most 28 cycles of the slower clock after the later release, counted from the rst_evt_n or rst_link_n pin (Specification, Resets). When rst_evt_n is asserted alone while a word is presented on the link, the flush waits until that word is transferred. No further word is presented once the flush has started, so the flush waits for one word at most. While link_evt_ready stays low the flush lasts as long as the stall, without a limit of its own, and it ends at most 28 cycles of the slower clock after the later of the release and the clk_link edge at which the held word is transferred. While the flush waits for the word, fe_busy is high and cmd_ready is low. No port accepts a transfer while the logic behind it is in reset or flushing: fe_busy is high and cmd_ready is low.
 
-After every flush the first word that the block writes into the link FIFO is a restart word. Its restart number counts flushes, and rst_evt_n sets it to 0, so the restart word after any rst_evt_n carries 1. Words in the link FIFO and an event partly written are lost. The next word after the restart word is a header 0, a read-back word or another restart word, never part of an abandoned event. Command words in the command FIFO and a packet partly decoded are lost, and the decoder then discards every packet until a RESUME whose data word equals the latest restart number. The host sends it once it has read that restart word, and then sends again the commands that were not confirmed. A command that the host sent before it saw the restart word is therefore never executed out of order.
+After every flush the first word that the block writes into the link FIFO is a restart word. Its restart number counts the flushes of the clk_evt domain and rises by one as each ends, and rst_evt_n sets it to 0. Resets that fall within one flush count as one flush, so a flush that includes rst_evt_n ends with the number 1. The exception is a rst_link_n asserted so close to the end of the clk_evt domain's flush that this domain still takes the cleared phase published before that reset and opens its ports for up to 2 cycles (above). That reset then starts a second flush, which counts again. The restart word is presented on the link at most 4 ns, 4 clk_evt cycles and 3 clk_link cycles after both domains have ended the flush, which is at most 28 cycles of the slower clock plus that time after the later of the release and the transfer of a held word. Words in the link FIFO and an event partly written are lost. The next word after the restart word is a header 0, a read-back word or another restart word, never part of an abandoned event. Command words in the command FIFO and a packet partly decoded are lost, and the decoder then discards every packet until a RESUME whose data word equals the latest restart number. The host sends it once it has read that restart word, and then sends again the commands that were not confirmed. A command that the host sent before it saw the restart word is therefore never executed out of order.
 
 Where requests meet
 -------------------
@@ -423,8 +423,6 @@ Where requests meet
      - the read waits one cycle and returns the new record
    * - a history read of an address never written since power-up
      - the data is undefined
-   * - a read-back and an event being framed
-     - the read-back word waits for the end of the event
    * - a register write followed by a read of it
      - the read returns the new value
    * - a write to a staged register while running

@@ -3,7 +3,7 @@ Specification
 
 ALCESTER-CEB is the coincidence-window event builder of an eight-channel spectroscopy digitizer. Each channel front-end delivers at most one hit per clk_evt cycle. The block stamps every hit with coarse time, stores it as a 32-bit record in that channel's buffer and queues it as a candidate. The matcher decides one candidate per cycle. An accepted event is read back from the buffers, merged into timestamp order and framed into 64-bit words, which cross into the clk_link domain through an asynchronous FIFO. Configuration writes and register reads travel in-band over the link. The ports, words, commands and registers are specified in the interface document (Interface). This document gives the structure, the timing and the physical plan.
 
-The block is implemented flat on IHP SG13G2 as the level ``ceb``. The same RTL, with the sky130 versions of the memory and clock-gate wrappers, is synthesized on sky130hd at 80 MHz as a reference netlist, which is never placed.
+The block is implemented flat on IHP SG13G2 as the level ``ceb``. The same RTL, with the sky130 versions of the memory and clock-gate wrappers, is synthesized on sky130hd with clk_evt and clk_link both at 12.5 ns (80 MHz) as a reference netlist, which is never placed. Its gate-level bench runs clk_evt at 12.5 ns with clk_link at 8.0 ns, and its word stream is compared with the IHP netlist's at the functional periods of 8.70 ns and 8.0 ns.
 
 Units
 -----
