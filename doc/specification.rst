@@ -129,12 +129,14 @@ A read engine stops at its leaf FIFO's credit and follows the event's records wi
 Latency
 -------
 
-The accept latency is counted from the later of two cycles: the cycle in which the candidate's window closes, and the cycle in which the candidate becomes the oldest undecided one while the matcher is not stalled. A window closes in the first cycle whose coarse time exceeds the coarse part of t_c + WINDOW. The decision comes at most 6 cycles later. One decision per cycle cannot serve k candidates that close together in fewer than k cycles, so the limit holds for the first of them, and the rest queue behind it at one decision per cycle. The first record of an accepted event enters the link FIFO at most 12 cycles after the accept when the output path is idle. Both limits are checked by assertions in the RTL and in the testbench.
+The accept latency is counted from the later of two cycles: the cycle in which the candidate's window closes, and the cycle in which the candidate becomes the oldest undecided one while the matcher is not stalled. A window closes in the first cycle whose coarse time exceeds the coarse part of t_c + WINDOW. The decision comes at most 6 cycles later. One decision per cycle cannot serve k candidates that close together in fewer than k cycles, so the limit holds for the first of them, and the rest queue behind it at one decision per cycle. The requirements' figure, a decision at most 6 cycles after the window closes, counted from the close alone, is therefore missed whenever candidates queue. The k-th of k candidates that close together is decided about 3 + k cycles after its close, and no candidate is decided while the event queue is full. With eight hits in one cycle at WINDOW 0, the last decision came 10 cycles after the close (run rate_latency). The first record of an accepted event enters the link FIFO at most 12 cycles after the accept when the output path is idle. Both limits are checked by assertions in the RTL and in the testbench.
 
 Throughput
 ----------
 
 The builder sustains one candidate decision and one link FIFO word per clk_evt cycle. Header, record, read-back and restart words all count as output words.
+
+The requirements' figure of one output record per clk_evt cycle is missed. Each event writes its two header words through the same single link FIFO write as its records, so events of r records give at most r / (r + 2) records per cycle. With a hit on every channel in every cycle at WINDOW 64 and MAJORITY 2, the block gave 0.61 records per cycle at CANDIDATE_DEPTH 2 and 0.65 at depth 6 (run rate_latency). The link drains one word per clk_link cycle, so even a wider write side would give at most 125/115 x r / (r + 2) records per clk_evt cycle, which reaches one only for events of 23 records or more. In the same run the event queue stayed full and the matcher stalled, so the block decided 0.197 candidates per cycle.
 
 Every hit must stay comparable until every window that can hold it has closed. An entry is occupied for WINDOW / 16 + H cycles, where the overhead H is 3 cycles in the RTL (an entry is pushed in E1, decided at S0 after its own window closes, and freed after its own S1), and the occupancy is 4 cycles in all below a WINDOW of 16. The 8 x CANDIDATE_DEPTH entries therefore bound the decision rate with hits spread evenly over the channels at 8 x CANDIDATE_DEPTH / (WINDOW / 16 + H) per cycle. Busy keeps one entry per channel free for a hit that may be on the pins, so with hits offered on every channel in every cycle the rate is nearer 8 x (CANDIDATE_DEPTH - 1) / (WINDOW / 16 + H).
 

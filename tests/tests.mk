@@ -5,6 +5,7 @@
 #   make crossing-check CROSSING_SDC=FILE CROSSING_RUNS=review  one run on other crossing constraints
 #   make crossing-check-1.0               crossing check on the flush control of release 1.0, expected to fail
 #   make xcheck XCHECK_RTL=DIR
+#   make rate-latency                     record rate and accept latency measured on the RTL with Verilator
 
 TESTS_MK := $(lastword $(MAKEFILE_LIST))
 BUILD ?= build
@@ -12,7 +13,7 @@ CHECK_BUILD ?= $(BUILD)/checks
 CHECK_THREADS ?= 8
 CHECK_TIMEOUT ?= 300
 
-.PHONY: crossing-check crossing-runs crossing-check-1.0 xcheck
+.PHONY: crossing-check crossing-runs crossing-check-1.0 xcheck rate-latency
 
 # crossing check
 
@@ -231,3 +232,52 @@ xcheck:
 	echo "$$result"; \
 	echo "xcheck $$verdict, $$seconds s"; \
 	[ "$$verdict" = PASS ]
+
+# record rate and accept latency
+
+# Measurements, not a check against the throughput and latency figures. Case
+# A offers a hit on every channel in every cycle at WINDOW 64 and counts the
+# records and words on the link over RATE_CYCLES cycles after RATE_WARMUP.
+# Case B sends eight hits in one cycle at WINDOW 0 and takes each decision's
+# cycle from the matcher's S3 stage. A run fails only when it cannot measure:
+# a time-out, a word it cannot classify, a read-back that disagrees, or no
+# record or accepted event. RATE_PLUSARGS=+ready_low holds link_evt_ready
+# low, which must fail every run.
+RATE_BUILD ?= $(CHECK_BUILD)/rate
+RATE_WARMUP ?= 2000
+RATE_CYCLES ?= 3000
+RATE_RUNS ?= default:A default:B 6:A
+RATE_PLUSARGS ?=
+RATE_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RATE_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+RATE_MODELS := $(RATE_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(RATE_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tests/models/sg13g2_slgcp_1.v
+RATE_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
+	-DFUNCTIONAL -DUNIT_DELAY= --top-module ceb_rate_tb -j 4 --timescale 1ns/1ps
+
+$(RATE_BUILD)/depth_%/Vceb_rate_tb: $(RATE_FILES) $(RATE_MODELS) tests/rate/ceb_rate_tb.sv
+	@mkdir -p $(@D)
+	@verilator $(RATE_FLAGS) $(if $(filter default,$*),,+define+CEB_CANDIDATE_DEPTH=$*) --Mdir $(@D) -o Vceb_rate_tb \
+		$(RATE_MODELS) $(RATE_FILES) tests/rate/ceb_rate_tb.sv > $(@D)/build.log 2>&1 \
+		|| { tail -n 20 $(@D)/build.log; echo "rate-latency FAIL, bench build at depth $*"; exit 1; }
+
+rate-latency: $(foreach depth,$(sort $(foreach run,$(RATE_RUNS),$(firstword $(subst :, ,$(run))))),$(RATE_BUILD)/depth_$(depth)/Vceb_rate_tb)
+	@status=0; \
+	: > $(RATE_BUILD)/rate_latency.txt; \
+	for run in $(RATE_RUNS); do \
+		depth=$${run%%:*}; case=$${run##*:}; \
+		log=$(RATE_BUILD)/depth_$$depth/case_$$case.log; \
+		timeout $(CHECK_TIMEOUT) $(RATE_BUILD)/depth_$$depth/Vceb_rate_tb +case=$$case \
+			+warmup=$(RATE_WARMUP) +cycles=$(RATE_CYCLES) $(RATE_PLUSARGS) > $$log 2>&1; \
+		code=$$?; \
+		lines=$$(grep -E '^(rate|latency|count): ' $$log); \
+		if [ $$code -ne 0 ] || [ -z "$$lines" ]; then \
+			status=1; \
+			echo "case $$case depth $$depth: FAIL, exit $$code, see $$log" >> $(RATE_BUILD)/rate_latency.txt; \
+			grep -iE 'fatal|error' $$log | head -n 5 >> $(RATE_BUILD)/rate_latency.txt; \
+		else \
+			echo "$$lines" >> $(RATE_BUILD)/rate_latency.txt; \
+		fi; \
+	done; \
+	cat $(RATE_BUILD)/rate_latency.txt; \
+	[ $$status -eq 0 ]

@@ -35,7 +35,9 @@ The table below is release 1.1's. Figures are from run release_1_1b, `make signo
 | static IR drop | 3% per rail | 0.12% on VDD, 0.13% on VSS, fed over the TopMetal1 pins | release_1_1b eco2 |
 | power, workload activity | reported | 56.91 mW at typical, glitches not counted | release_1_1b eco2 |
 | decisions and output words per 1000 cycles | 1000 | 1000 and 1000 | bench test=workload |
-| decision within 6 cycles of window close, first record in the link FIFO within 12 cycles of accept | RTL and bench assertions | never fired | bench, all runs |
+| output records per clk_evt cycle | requirements: 1; specification: one link FIFO word per cycle, headers included | **missed**: 0.61 at candidate depth 2 and 0.65 at depth 6 with a hit on every channel in every cycle at WINDOW 64, because each event's two header words share the link FIFO's one write per cycle | rate_latency |
+| accept decision after its window closes | requirements: at most 6 cycles after the close; specification: at most 6 cycles after the later of the close and the cycle in which the candidate becomes the oldest undecided one with the matcher not stalled | **missed** against the requirements: 10 cycles after the close for the last of eight candidates closing together at WINDOW 0, because the matcher decides one candidate per cycle, oldest first; the specification's figure never fired | rate_latency; bench, all runs |
+| first record in the link FIFO after the accept | at most 12 cycles, output path idle | never fired | bench, all runs |
 | resets and flushes | any ratio 1:4 to 4:1, flush within 28 slower cycles | 108 of 108 crossing-check runs pass, longest flush 25.47 slower cycles at 1:1; the 1.0 handshake fails 21 of 32 runs at 1.5 and 1.59 | release_1_1b, make crossing-check-1.0 |
 | handshake proof | full proof | proven: phase with free clocks; pointer clears, the flush lemmas, the flush bound, stale and order of both FIFOs and the link FIFO pointer distance at fixed periods of 1:1, 1.5:1 and 1:4 (115 tasks, and 5 that must fail and do) | release_1_1b, make crossing-proof (runs/crossing_proof.rst) |
 | size (logic cells) | plan about 31,000, corrected to 36,700 | 39,063 (39,061 at RTL freeze) | signoff size |
@@ -50,7 +52,7 @@ The table below is release 1.1's. Figures are from run release_1_1b, `make signo
 
 ## Status
 
-Release 1.1 closes the reworked flush handshake (doc/release_notes.rst, Release 1.1): the handshake and its review rows, the crossing check at 13 clock-period pairs with a cycle-by-cycle model of the handshake, the start-while-matching round of test=restart, the complete SymbiYosys proof at three period pairs, the ECO rounds that buffer one-size drivers and SRAM pins and fix hold misses with delay cells (runs/eco_1_1.rst), and `make signoff` writing only under build/. Nothing is open in signoff/pending or tb/pending.
+Release 1.1 closes the reworked flush handshake (doc/release_notes.rst, Release 1.1): the handshake and its review rows, the crossing check at 13 clock-period pairs with a cycle-by-cycle model of the handshake, the start-while-matching round of test=restart, the complete SymbiYosys proof at three period pairs, the ECO rounds that buffer one-size drivers and SRAM pins and fix hold misses with delay cells (runs/eco_1_1.rst), and `make signoff` writing only under build/. tb/pending is empty. signoff/pending holds two rows under the project's own keys, record_rate and accept_latency, for the requirements' output record rate and accept latency, which the design misses (Targets and results).
 
 For release 1.2 the clock tree plan, its review (Design review, rows C1 to C8), the release 1.1 clock power analysis (runs/clock_power_1_1.rst), the tree trials (runs/clock_tree_1_2.rst), the parasitics correlation (runs/parasitics_correlation.rst), the crossing check with varying periods and the period-steadiness statement (Interface, Resets and flushes) are done, and run candidate_1_2 met every target of the release. Open: the release run of the commit with the renewed record, and `--release` on its results. Review rows C1 and C2 (the tree's detour round SRAMs 3 and 4 and the SRAM clock lead after routing) are left as they are, covered only by the insertion-delay, port-register and hold checks.
 
@@ -61,6 +63,7 @@ For release 1.2 the clock tree plan, its review (Design review, rows C1 to C8), 
 - The clock tree's first branch points stand in the pin channels of pairs 2/3 and 4/5, so the wires from its root in the gap between channels 3 and 4 go round SRAMs 3 and 4, and some SRAM branch feeds go round two macros (Design review, rows C1 and C2). The detour and the SRAM clock lead after routing are not measured on their own; only the insertion-delay, port-register and hold checks see them.
 - The clock tree's insertion delay and power come from the tree builder with settings and two hooks; its trunk and taps are not placed by script, so they follow the sinks of each placement.
 - repair_timing's trial moves leave the nets that they restore on placement estimates, on which a port's net read 48 ps slower than extracted, so the session can count a hold path as repaired with no change (runs/eco_1_1.rst). Each round therefore adds a delay cell at every hold miss on the extracted parasitics before the repair runs. The second round's setup repair reported +0.302 ns where the signoff command read +0.063 ns.
+- The matcher stalls while the output path is full. With a hit on every channel in every cycle at WINDOW 64 and MAJORITY 2, events of about three records need about five link FIFO words each, and the block decided 0.197 candidates per cycle (runs/rate_latency.rst).
 - The bench's latency check assumes an idle link path and does not see words of earlier events still in the link FIFO. With clk_link at 34.8 ns against clk_evt at 8.70 ns (4:1), test=restart fails it (first record 1,625.5 ns after its window against a limit of 330.6 ns). The bench's default runs use 8.70 and 8.0 ns and are not affected.
 - The proof of the flush handshake (runs/crossing_proof.rst, Complete proof) covers fixed clock periods at the pairs 1:1, 1.5:1 (clk_evt slower) and 1:4 (clk_evt faster) in solver steps; the pairs with clk_link the faster clock and other ratios rest on `make crossing-check`. stale, order and bound are proven on a split model whose FIFO tasks assume lemmas proven on the flush control, each link FIFO task takes one slot of the chosen word, and every task that must pass runs ABC's dprove reductions before pdr. With clocks whose period may change by a factor of 3 to 4 from one cycle to the next, pdr finds counterexamples for stale, order and bound, which no fixed-period timing fits.
 - Both clocks must run through either reset and until the flush ends. With a clock stopped during the other domain's reset, the proof finds a pointer clear while the other side is open (`make crossing-proof-stop`, Design review row F13).
@@ -94,6 +97,7 @@ Required tools: the installed `signoff` command (the project's sign-off), Verila
 | `make flow-layout-picture`, `make flow-congestion-picture`, `make flow-picture` | pictures of the final layout, its congestion map and the placement, drawn in build/flow/pictures |
 | `make runs-pictures` | copies those pictures into runs/ (no other target writes a committed file) |
 | `make crossing-check`, `make xcheck` | the flush and crossing check at 13 clock-period pairs from 1:4 to 4:1 and at 5 of them with each period varying up to 10% above its nominal, and the four-state check of the RTL |
+| `make rate-latency` | the output record rate with a hit on every channel in every cycle (candidate depths 2 and 6) and each decision's distance from its window close with eight candidates closing together, measured on the RTL with Verilator (runs/rate_latency.rst) |
 | `make crossing-check-1.0` | the crossing check on the release 1.0 handshake at ratios 1.5 and 1.59, which must fail |
 | `make crossing-proof` | the SymbiYosys proof of the flush handshake and both FIFOs at the period pairs 1:1, 1.5:1 and 1:4: `make crossing-proof-whole` and `make crossing-proof-parts` (over an hour on 6 threads) |
 | `make crossing-proof-whole` | phase with free clocks and pointer clears at the three pairs, on the whole model |
