@@ -43,9 +43,9 @@ matcher stalls, and the block decides 0.197 candidates per cycle. In case B the 
 cycles after the close and the others follow one per cycle, oldest first. Each is within 6 cycles of
 the cycle in which it became the oldest undecided candidate, so no RTL assertion fired.
 
-Case A's rate moves with the random fine times. Seeds 2 and 3 (the second over 10,000 cycles after
-5,000) gave 0.600 and 0.600 at depth 2 and 0.645 and 0.652 at depth 6. Windows shorter than 1,000
-cycles still hold the start-up transient.
+Case A's rate moves with the random fine times. The same binaries run directly with +seed=2, and
+with +seed=3 +warmup=5000 +cycles=10000, gave 0.600 and 0.600 at depth 2 and 0.645 and 0.652 at
+depth 6.
 
 The bench fails when it cannot measure. ``make rate-latency RATE_PLUSARGS=+ready_low`` holds
 link_evt_ready low, and every case stopped with exit status 1 (make exit status 2)::
