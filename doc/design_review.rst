@@ -187,12 +187,12 @@ On run cts_e the clk_evt registers arrive at 2.174 ns on average at slow (1.871 
    * - C1
      - The first branch points stand in the pin channels of pairs 2/3 and 4/5, so the segments from the root in the gap between SRAMs 3 and 4 run straight across SRAM 3 or SRAM 4. The macros block Metal1 to Metal4 and Metal5 runs horizontally, so no clock wire can cross the column vertically, and each such segment must go round the column's side. On run cts_e, 13 clock nets join pins in the column across at least one macro, with 39 to 625 um of detour that the placement estimate leaves out. Among them are clknet_0_clk_evt (gap to both pin channels, about 450 um each way), clknet_0_clk_evt_regs (237 um), and the nets that feed the SRAM branches of channels 0, 1, 6 and 7 (320 to 470 um). At the plan's 0.2 ns per 500 um at slow, that is about 0.2 ns on the clock-gate tree's first level, more than on the ungated tree's, and nothing balances it. Run route_2 showed the same kind of net, between pin channels, routed round the macros (runs, Global route of run route_2).
      - serious
-     - none. The tree builder places the first levels from the sinks, and no flow script places tree levels or taps or reports clock nets whose pins lie on both sides of a macro. A scripted trunk with its taps outside the column was not built for release 1.2, because run candidate_1_2 met the insertion-delay target (2.238 ns mean at slow) and hold at every corner with the detour in place.
+     - none. The tree builder places the first levels from the sinks, and no flow script places tree levels or taps or reports clock nets whose pins lie on both sides of a macro. A scripted trunk with its taps outside the column was not built for release 1.2, because runs candidate_1_2 and release_1_2 met the insertion-delay target (2.238 ns mean at slow) and hold at every corner with the detour in place.
      - timing hold at slow and fast on the macro input pins; clock-insertion (mean at slow); the clocks check (port registers against the mean, every corner). Nothing measures the detour itself.
    * - C2
      - The SRAM branches lead their pin registers and capture flops by 0.97 to 1.10 ns at slow, but only 0.42 to 0.49 ns at fast. Input hold slack is +0.16 to +0.39 ns at slow and +0.06 to +0.20 ns at fast after the repair. Read setup slack is +1.81 to +2.07 ns at slow, and read hold slack +1.76 ns at fast. The branches of channels 0 and 1 hang on clknet_2_0_0_clk_evt in the pair 2/3 channel, and those of 6 and 7 on level-2 nets in the pair 4/5 channel, so their routes must go round SRAMs 1 and 2 or 5 and 6 (C1). The 320 to 470 um of detour, 0.13 to 0.19 ns at slow by the plan's figure, comes off the lead. That is about the slow slack of channels 0 and 1 (+0.19 and +0.16 ns), and more than their slack at fast (+0.07 and +0.06 ns). The eight branch buffers also load level-2 tree nets, which delays 4,301 registers by more than 20 ps and up to 0.134 ns at slow (measured by taking the buffers off and estimating again), and leaves 232 ps of slew at typical at sram_clock_buffer_7/A.
      - moderate
-     - none. post_cts.tcl picks each branch net by arrival and pin count alone and tries the four nearest nets, with no test of where their pins lie, and the global-route hook measures nothing. The lead after routing was left unmeasured because hold at slow and fast on the macro input pins is judged by the signoff command, and run candidate_1_2 passed it at every corner (+0.050 ns worst over all endpoints).
+     - none. post_cts.tcl picks each branch net by arrival and pin count alone and tries the four nearest nets, with no test of where their pins lie, and the global-route hook measures nothing. The lead after routing was left unmeasured because hold at slow and fast on the macro input pins is judged by the signoff command, and runs candidate_1_2 and release_1_2 passed it at every corner (+0.050 ns worst over all endpoints).
      - timing hold at slow and fast on the macro input pins and setup at slow (read path); clock-insertion (mean at slow); the clocks check (port registers against the mean). Nothing checks the lead itself.
    * - C3
      - The k-means split in cts_prepare.tcl sets the number of groups from the span and the count, but bounds neither group. Of the 297 gate copies on run cts_e, 47 span more than 400 um (up to 570 um), and three copies of u_matcher.u_window_gate hold 74, 80 and 99 registers. The tree builder gave each of those three a root buffer (clkbuf_0_u_matcher.u_window_gate.gated_clk_1, _4 and _5) with a fanout of 16 against the Liberty limit of 8. repair_design leaves clock nets alone, so the violation reaches sign-off.

@@ -4,7 +4,7 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 gives the block a clock tree designed for power and insertion delay (Specification, Clock tree), and flow estimates that agree with the signoff extraction. Function does not change: the RTL, the testbench and the directed cases are those of release 1.1. Its figures so far come from run candidate_1_2, ``make signoff`` of commit c96db1a in a clean checkout, which passed every check but the record of the figures that the release moves (runs, Run candidate_1_2). ``--record`` on its results renewed runs/signoff.csv. The release run, a clean ``make signoff`` of the commit that holds the renewed record followed by ``--release``, has not been made yet. Release 1.1 can still be rebuilt from its commit.
+Release 1.2 is built from commit 13f60ec. It gives the block a clock tree designed for power and insertion delay (Specification, Clock tree), and flow estimates that agree with the signoff extraction. Function does not change: the RTL, the testbench and the directed cases are those of release 1.1. Its release run, release_1_2, was ``make signoff`` of that commit in a clean checkout (runs, Run release_1_2). The signoff command passed every check, and ``signoff run signoff/ceb.toml --release`` on the run's results printed ``SIGNOFF PASS ceb: 30 passed``. Every own check passed except the proof, whose parts reached their 3-hour limit beside the flow with 2 of 116 tasks undecided. Those two tasks were then proven by themselves on the same commit. The figures below equal those of run candidate_1_2, from which runs/signoff.csv was recorded. Release 1.1 can still be rebuilt from its commit.
 
 Changes since release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -34,7 +34,7 @@ What chip integration sees:
 
    * - Item
      - Release 1.1
-     - Release 1.2 (run candidate_1_2)
+     - Release 1.2 (run release_1_2)
    * - clk_evt mean insertion delay, slow / typical / fast
      - 3.42 ns at slow
      - 2.24 / 1.43 / 0.97 ns
@@ -55,7 +55,7 @@ Figures that moved (signoff command on the final layout):
 
    * - Figure
      - Release 1.1 (release_1_1b)
-     - Release 1.2 (candidate_1_2)
+     - Release 1.2 (release_1_2)
    * - clock power on the workload at typical
      - 31.79 mW
      - 18.64 mW
@@ -83,6 +83,7 @@ Not checked
 
 * The routed detour of the tree's first levels round SRAMs 3 and 4, and the SRAM clock lead after routing, are not measured on their own (Design review, rows C1 and C2). The insertion-delay check, the port-register check and hold at every corner see their effect.
 * The crossing check's runs with varying periods did not fail with periods up to 4 times nominal either, so they do not find the proof's counterexamples for periods that change by a factor of 3 to 4.
+* In run release_1_2 the proof's parts stopped at their 3-hour limit with link FIFO order, slot 0, at 1.5:1 and 1:4 undecided. Both were proven in a separate run of ``make crossing-proof-parts`` with those two tasks and the five that must fail, so the complete proof rests on two runs.
 * The other items of release 1.1's Not checked still stand.
 
 Release 1.1

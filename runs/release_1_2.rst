@@ -1,6 +1,117 @@
 Release 1.2 runs
 ================
 
+Run release_1_2
+---------------
+
+Run release_1_2 was ``make signoff`` of commit 13f60ec, which holds the record renewed from run
+candidate_1_2, in a clean clone under /work with an empty HOME, build/ a link to a new empty folder
+and THREADS=8, the proof from the start beside the flow on 6 threads (09:34 to 14:16 UTC). Release
+1.2 is built from that commit. signoff/pending and tb/pending were empty. The clone had no change
+afterwards, and the hand-off manifest reads ``built from commit
+13f60ec58d41ff0535d6bb8f715d522f9b0a3ba7``. Its summary (build/signoff_all/summary.txt)::
+
+   flow                   8020 s  pass
+   parasitics_base         174 s  pass
+   eco                    3274 s  pass
+   parasitics_eco          137 s  pass
+   eco2                   1441 s  pass
+   layout_picture            4 s  pass
+   layout_targets            7 s  pass
+   clock_slew                0 s  pass
+   topmetal2                 5 s  pass
+   antenna_strict         1493 s  pass
+   scan_shift              171 s  pass
+   reset_xcheck             13 s  pass
+   crossing_check         1095 s  pass
+   xcheck                    3 s  pass
+   reference_synth         102 s  pass
+   reference_bench         711 s  pass
+   reference_compare         9 s  pass
+   crossing_proof        11360 s  FAIL
+   crossing-proof-whole PASS, 4 of 4 proven, 559 s
+   crossing-proof-parts FAIL, 114 of 116 as expected, 10800 s, time-out after 10800 s
+   crossing-proof FAIL: whole model PASS, parts FAIL
+   signoff                3339 s  pass
+   SIGNOFF PASS ceb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   clock_insertion          45 s  pass
+   clock_leaf_nets           4 s  pass
+   handoff                 245 s  pass
+
+``make signoff`` exited with status 2 because of the proof. Its parts stopped at their limit of
+10,800 s with two tasks undecided, link_order_6_4_slot0 and link_order_2_8_slot0. The other 109
+tasks to prove were proven and the 5 that must fail failed. The machine was slower than in run
+candidate_1_2 (flow 8,020 s against about 5,500 s, the first ECO round 3,274 s against about
+1,200 s), and the parts had finished in 6,827 s there. Those two tasks were then run by themselves on
+the same clone, while the own checks went on::
+
+   make crossing-proof-parts FORMAL_BUILD=build/formal_rerun CROSSING_PARTS_THREADS=2 \
+        CROSSING_PARTS_TASKS="link_order_6_4_slot0 link_order_2_8_slot0"
+
+   link_order_6_4_slot0   expect PASS PASS     393 s
+   link_order_2_8_slot0   expect PASS PASS     423 s
+   crossing-proof-parts PASS, 7 of 7 as expected, 921 s
+
+With it every task of the proof is decided as expected, over two runs of the same commit.
+
+``signoff run signoff/ceb.toml --release --out FOLDER -j 7`` on the run's results, started in the
+clone with an empty HOME once the second ECO round had written the final layout (13:20 to 13:48
+UTC, beside the own checks), printed ``SIGNOFF PASS ceb: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`` and exited with status 0. Its record check passed 18 of 18 items, so the
+figures equal those that runs/signoff.csv holds from run candidate_1_2. The ECO's first line, the
+own clock checks and the sign-off figures repeat run candidate_1_2's::
+
+   [INFO FLW-0926] 176 clock gates, 225 copies added, 401 placed at the centre of their registers
+   [INFO FLW-0954] extracted parasitics         setup 0.271 ns (TNS 0.00 ns), hold -0.003 ns
+   clk_evt  registers  8776  minimum 2.009  mean 2.238  maximum 2.511 ns  limit 2.40 ns  within
+   clk_link registers   229  minimum 0.911  mean 0.935  maximum 0.961 ns  limit 1.14 ns  within
+   clock-leaf-nets PASS: every register clock pin on a leaf net, every SRAM on its own branch
+   figures: ... cell_area_um2=1.1167e+06 ... power_mw=43.76 period_ns=8.7 setup_slack_ns=0.40223
+            hold_slack_ns=0.050173 timed_endpoints=42503 exceptions=16 excepted_endpoints=5148
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff command, final layout)
+     - Release 1.1 (release_1_1b)
+     - Release 1.2 (release_1_2)
+     - Release 1.2 target
+   * - clock_power_mw
+     - 31.79
+     - 18.64
+     - at most 22.0
+   * - power_mw
+     - 56.91
+     - 43.76
+     - at most 48.0
+   * - clk_evt mean clock arrival at slow
+     - 3.42 ns
+     - 2.238 ns
+     - at most 2.40 ns
+   * - clk_link mean clock arrival at slow
+     - 1.14 ns
+     - 0.935 ns
+     - at most 1.14 ns
+   * - clock pin slew at typical
+     - 96.9 ps
+     - 106.4 ps
+     - at most 150 ps
+   * - setup at slow, both modes / hold at every corner
+     - +0.063 / +0.050 ns
+     - +0.402 / +0.050 ns
+     - at least 0
+   * - setup at slow before the ECO
+     - -0.818 ns
+     - +0.271 ns
+     - no worse than -0.15 ns
+
+The own checks gave: 123 of 123 crossing-check runs (longest flush 25.47 cycles of the slower
+clock), scan shift through 8 chains (1,254 x 6, 1,252 and 229 registers), the stricter antenna deck
+with 8 items standing at ratio 201.8 (up to 220 may stand), and the sky130 reference (38,247 logic
+cells) 12 of 12 bench runs on both netlists with 20,791 of 20,791 workload words equal. Not checked
+here: whether the final database equals run candidate_1_2's byte for byte, since that build was not
+kept.
+
 Run candidate_1_2
 -----------------
 
@@ -24,8 +135,7 @@ whenever a recorded figure moves, and four did::
 printed ``SIGNOFF PASS ceb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``
 and exited with status 0. It wrote 16 figures to runs/signoff.csv, among them power_mw 43.76,
 setup_slack_ns 0.40223, hold_slack_ns 0.050173, cell_area_um2 1.1167e+06 and excepted_endpoints
-5148, and that file is committed. A release run of the commit that holds the renewed record is
-still to be made.
+5148, and that file is committed in 13f60ec, whose release run is run release_1_2 (above).
 
 The tree step and the ECO rounds reported::
 

@@ -38,3 +38,4 @@ release_1_1b,eco2 (make signoff of 6d14740 in a clean clone; then signoff run --
 parasitics_correlation,6_report of release_1_1b base again with flow/set_rc.tcl and flow/final_corners.tcl (no new layout),-0.818,-6.40,-0.033,,,,flow final report equal to the signoff command's parasitics (-0.117 ns before); global-route estimate on 5_1_grt -0.256 ns (-0.037 before); setup at slow and hold at fast in the flow SDC
 trial_1_2,eco2 (make signoff of the working tree at 2edc089 without the review fixes C3 to C5 and without the proof),0.294,0,0.050,0,0,1.0773e+06,"first layout with the release 1.2 tree; SIGNOFF FAIL on electrical (clock fanout 16, review row C3) and record; -0.434 ns before the ECO; clock power 15.78 mW, power 40.61 mW; clk_evt 1.930 ns and clk_link 0.935 ns mean at slow; clock slew 141.0 ps; own checks pass"
 candidate_1_2,eco2 (make signoff of c96db1a in a clean clone),0.402,0,0.050,0,0,1.1167e+06,"SIGNOFF FAIL on the record only (29 passed); every own check passed; proof 4 of 4 whole and 116 of 116 parts; crossing check 123 of 123; reference 12 of 12 and 20791 words equal; +0.271 ns before the ECO; clock power 18.64 mW, power 43.76 mW; clk_evt 2.238 ns and clk_link 0.935 ns mean at slow; clock slew 106.4 ps; --record renewed runs/signoff.csv"
+release_1_2,eco2 (make signoff of 13f60ec in a clean clone; then signoff run --release),0.402,0,0.050,0,0,1.1167e+06,"released as 1.2; SIGNOFF PASS: 30 passed, --release SIGNOFF PASS exit 0; make signoff exit status 2: proof parts stopped at 10800 s with 2 of 116 tasks undecided, both proven by themselves afterwards (7 of 7 as expected); every other own check passed; figures equal to candidate_1_2 (record check 18 of 18)"

@@ -2,13 +2,11 @@
 
 ALCESTER-CEB is the coincidence-window event builder of an eight-channel spectroscopy digitizer. It stamps each front-end hit with a coarse time, keeps it in that channel's 512 x 32 SRAM buffer, decides one candidate per clk_evt cycle against a programmable coincidence window with majority, required and veto masks, merges accepted events into timestamp order and sends them as 64-bit words to the readout link through an asynchronous FIFO. Configuration and read-backs travel in-band on the link. The block is implemented flat on IHP SG13G2 at 115 MHz, and the same RTL is synthesized on sky130hd at 80 MHz as a reference.
 
-![routed layout after the timing ECO, run candidate_1_2](runs/layout.png)
+![routed layout after the timing ECO, run release_1_2](runs/layout.png)
 
-**Release 1.1** (built from commit 6d14740, recorded in 33db833) is the released version (runs/release_1_1.rst, doc/release_notes.rst). It reworks the reset and flush handshake between clk_evt and clk_link so that it holds with either clock at or below its specified frequency and the ratio of the periods anywhere from 1:4 to 4:1, whatever the reset timing (Interface, Resets and flushes; Design review, rows F1 to F13). Its release run, release_1_1b, was `make signoff` of that commit in a clean checkout with an empty HOME and an empty build folder: it printed `SIGNOFF PASS ceb: 30 passed`, every own check passed, including the proof of the handshake, and it ended with `make signoff exit status 0`. `signoff run signoff/ceb.toml --release` on its results printed `SIGNOFF PASS ceb: 30 passed` and exited with status 0. Release 1.0 (built from commit 95a4fa8, recorded in 3c43d62) can still be rebuilt from its commit.
+**Release 1.2** (built from commit 13f60ec) is the released version (runs/release_1_2.rst, doc/release_notes.rst). It gives the block a clock tree designed for power and insertion delay (Specification, Clock tree) and flow estimates that agree with the signoff extraction; function is unchanged. Its release run, release_1_2, was `make signoff` of that commit in a clean checkout with an empty HOME and an empty build folder. The signoff command printed `SIGNOFF PASS ceb: 30 passed`, and every own check passed except the proof of the flush handshake, whose parts reached their 3-hour limit beside the flow with 2 of 116 tasks undecided (link FIFO order, slot 0, at 6:4 and 2:8), so `make signoff` ended with exit status 2. Those two tasks, run again by themselves on the same commit while the own checks went on, were proven in 393 and 423 s. `signoff run signoff/ceb.toml --release` on the run's results printed `SIGNOFF PASS ceb: 30 passed` and exited with status 0. Release 1.1 (built from commit 6d14740, recorded in 33db833) and release 1.0 (built from commit 95a4fa8, recorded in 3c43d62) can still be rebuilt from their commits.
 
-**Release 1.2** is in preparation (doc/release_notes.rst, Release 1.2; runs/release_1_2.rst). It gives the block a clock tree designed for power and insertion delay (Specification, Clock tree) and flow estimates that agree with the signoff extraction; function is unchanged. Run candidate_1_2, `make signoff` of commit c96db1a in a clean checkout with an empty HOME and an empty build folder, passed every check of the signoff command but the record of the moved figures (`SIGNOFF FAIL ceb (not signed off): 29 passed; failed: record`, `make signoff exit status 2`) and every own check, the proof included. `--record` on its results renewed runs/signoff.csv. The release run of the commit that holds it has not been made yet, so release 1.1 remains the released version.
-
-| Release 1.2 target | Release 1.1 (release_1_1b) | Target | candidate_1_2 |
+| Release 1.2 target | Release 1.1 (release_1_1b) | Target | Release 1.2 (release_1_2) |
 |---|---|---|---|
 | clock power, workload at typical | 31.79 mW | at most 22.0 mW | 18.64 mW |
 | power, workload at typical | 56.91 mW | at most 48.0 mW | 43.76 mW |
@@ -21,40 +19,40 @@ ALCESTER-CEB is the coincidence-window event builder of an eight-channel spectro
 
 ## Targets and results
 
-The table below is release 1.1's. Figures are from run release_1_1b, `make signoff` of commit 6d14740: the signoff command on the final layout after its two ECO rounds (flow variant eco2) and the project's own checks, unless the run column says otherwise. Its final database is byte for byte that of the earlier run candidate_1_1. runs/signoff.csv holds the same figures: `signoff run signoff/ceb.toml --record` on the results of run release_1_1b rewrote it with no change.
+The table below is release 1.2's. Figures are from run release_1_2, `make signoff` of commit 13f60ec: the signoff command on the final layout after its two ECO rounds (flow variant eco2) and the project's own checks, unless the run column says otherwise. The signoff command's record check passed, so its figures equal those of runs/signoff.csv, which `--record` wrote from the results of run candidate_1_2.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_evt setup, slow corner, 5% OCV | 8.70 ns, slack >= 0 | +0.063 ns (candidate queue 5 head to ingress 7 busy); -0.818 ns before the ECO | release_1_1b eco2 |
-| hold, every corner and mode | slack >= 0 | +0.050 ns at fast, +0.081 ns at slow | release_1_1b eco2 |
-| slew | Liberty and macro limits | 0 pins over; worst 0.570 ns against 0.595 ns at an SRAM address pin | release_1_1b eco2 |
-| capacitance | Liberty and macro limits | 0 pins over; worst 62.86 fF against 64 fF at an SRAM read-data pin | release_1_1b eco2 |
-| clock slew | 150 ps | 96.9 ps at typical | release_1_1b eco2 |
-| routing, antennas | no violation | 0 router violations, 0 antenna nets; 0 items in the stricter antenna deck | release_1_1b eco2 |
-| DRC, LVS | clean, no waiver | clean (density not checked, SRAM inside not checked) | release_1_1b eco2 |
-| static IR drop | 3% per rail | 0.12% on VDD, 0.13% on VSS, fed over the TopMetal1 pins | release_1_1b eco2 |
-| power, workload activity | reported | 56.91 mW at typical, glitches not counted | release_1_1b eco2 |
+| clk_evt setup, slow corner, 5% OCV | 8.70 ns, slack >= 0 | +0.402 ns (candidate queue 6 head to candidate queue 0 free flag); +0.271 ns before the ECO | release_1_2 eco2 |
+| hold, every corner and mode | slack >= 0 | +0.050 ns at fast, +0.117 ns at slow | release_1_2 eco2 |
+| slew | Liberty and macro limits | 0 pins over; worst 0.588 ns against 0.595 ns at an SRAM data input pin | release_1_2 eco2 |
+| capacitance | Liberty and macro limits | 0 pins over; worst 56.71 fF against 64 fF at an SRAM read-data pin | release_1_2 eco2 |
+| clock slew | 150 ps | 106.4 ps at typical | release_1_2 eco2 |
+| routing, antennas | no violation | 0 router violations, 0 antenna nets; in the stricter antenna deck 8 items on one net at ratio 201.8 against 200, within the 220 that may stand | release_1_2 eco2 |
+| DRC, LVS | clean, no waiver | clean (density not checked, SRAM inside not checked) | release_1_2 eco2 |
+| static IR drop | 3% per rail | 0.11% on VDD, 0.09% on VSS, fed over the TopMetal1 pins | release_1_2 eco2 |
+| power, workload activity | reported; release 1.2 goals 48 mW and 22 mW of clock | 43.76 mW at typical, of it 18.64 mW in the clock network, glitches not counted | release_1_2 eco2 |
 | decisions and output words per 1000 cycles | 1000 | 1000 and 1000 | bench test=workload |
 | output records per clk_evt cycle | requirements: 1; specification: one link FIFO word per cycle, headers included | **missed**: 0.61 at candidate depth 2 and 0.65 at depth 6 with a hit on every channel in every cycle at WINDOW 64, because each event's two header words share the link FIFO's one write per cycle | rate_latency |
 | accept decision after its window closes | requirements: at most 6 cycles after the close; specification: at most 6 cycles after the later of the close and the cycle in which the candidate becomes the oldest undecided one with the matcher not stalled | **missed** against the requirements: 10 cycles after the close for the last of eight candidates closing together at WINDOW 0, because the matcher decides one candidate per cycle, oldest first; the specification's figure never fired | rate_latency; bench, all runs |
 | first record in the link FIFO after the accept | at most 12 cycles, output path idle | never fired | bench, all runs |
-| resets and flushes | any ratio 1:4 to 4:1, flush within 28 slower cycles | 108 of 108 crossing-check runs pass, longest flush 25.47 slower cycles at 1:1; the 1.0 handshake fails 21 of 32 runs at 1.5 and 1.59 | release_1_1b, make crossing-check-1.0 |
-| handshake proof | full proof | proven: phase with free clocks; pointer clears, the flush lemmas, the flush bound, stale and order of both FIFOs and the link FIFO pointer distance at fixed periods of 1:1, 1.5:1 and 1:4 (115 tasks, and 5 that must fail and do) | release_1_1b, make crossing-proof (runs/crossing_proof.rst) |
+| resets and flushes | any ratio 1:4 to 4:1, flush within 28 slower cycles | 123 of 123 crossing-check runs pass, longest flush 25.47 slower cycles at 1:1; the 1.0 handshake fails 21 of 32 runs at 1.5 and 1.59 | release_1_2; make crossing-check-1.0 (runs/crossing_check.rst) |
+| handshake proof | full proof | proven: phase with free clocks; pointer clears, the flush lemmas, the flush bound, stale and order of both FIFOs and the link FIFO pointer distance at fixed periods of 1:1, 1.5:1 and 1:4 (115 tasks, and 5 that must fail and do). In run release_1_2 the parts reached their 3-hour limit with link FIFO order slot 0 at 1.5:1 and 1:4 undecided; both were proven alone on the same commit | release_1_2 and its proof rerun, make crossing-proof (runs/crossing_proof.rst) |
 | size (logic cells) | plan about 31,000, corrected to 36,700 | 39,063 (39,061 at RTL freeze) | signoff size |
-| outline | 52% starting utilization, 1.5:1 tall | core 1,568.64 x 2,354.94 um (51.96%), die 1,588.80 x 2,377.62 um (3.7776 mm2), fixed in the flow settings | release_1_1b, CI floorplan check |
-| pin sides and order, macro orientation | the floorplan's | pass on the final database | release_1_1b, make flow-layout-check |
+| outline | 52% starting utilization, 1.5:1 tall | core 1,568.64 x 2,354.94 um (51.96%), die 1,588.80 x 2,377.62 um (3.7776 mm2), fixed in the flow settings | release_1_2, CI floorplan check |
+| pin sides and order, macro orientation | the floorplan's | pass on the final database | release_1_2, make flow-layout-check |
 | TopMetal2 and TM2.bR | no shape, 5 um rule | no shape | make gds-topmetal2 |
-| scan | 8 chains, none mixing clocks | 1,254 x 6, 1,252 and 229 registers; every chain shifts | make scan-shift |
-| control outputs after reset | never unknown | none unknown | make reset-xcheck, make xcheck |
-| mutants, coverage | limits | 27 of 30 and 18 of 20 on control logic; 100% lines, 98.9% branches | signoff |
-| gate-level bench, equivalence, crossings | pass | pass on the final netlist | release_1_1b eco2 |
-| sky130 reference | same cycle latency, equal word stream | 38,247 logic cells; 12 of 12 bench runs at 12.5 ns on both netlists; 20,791 of 20,791 workload words equal | release_1_1b, make reference-bench reference-compare |
+| scan | 8 chains, none mixing clocks | 1,254 x 6, 1,252 and 229 registers; every chain shifts | release_1_2, make scan-shift |
+| control outputs after reset | never unknown | none unknown | release_1_2, make reset-xcheck, make xcheck |
+| mutants, coverage | limits | 27 of 30 and 18 of 20 on control logic; 100% lines, 98.9% branches | release_1_2, signoff |
+| gate-level bench, equivalence, crossings | pass | pass on the final netlist | release_1_2 eco2 |
+| sky130 reference | same cycle latency, equal word stream | 38,247 logic cells; 12 of 12 bench runs at 12.5 ns on both netlists; 20,791 of 20,791 workload words equal | release_1_2, make reference-bench reference-compare |
 
 ## Status
 
-Release 1.1 closes the reworked flush handshake (doc/release_notes.rst, Release 1.1): the handshake and its review rows, the crossing check at 13 clock-period pairs with a cycle-by-cycle model of the handshake, the start-while-matching round of test=restart, the complete SymbiYosys proof at three period pairs, the ECO rounds that buffer one-size drivers and SRAM pins and fix hold misses with delay cells (runs/eco_1_1.rst), and `make signoff` writing only under build/. tb/pending is empty. signoff/pending holds two rows under the project's own keys, record_rate and accept_latency, for the requirements' output record rate and accept latency, which the design misses (Targets and results).
+Release 1.2 closes the clock tree for power and insertion delay (doc/release_notes.rst, Release 1.2): the tree plan and its review (Design review, rows C1 to C8), the release 1.1 clock power analysis (runs/clock_power_1_1.rst), the tree trials (runs/clock_tree_1_2.rst), the parasitics correlation (runs/parasitics_correlation.rst), the crossing check with varying periods and the period-steadiness statement (Interface, Resets and flushes), run candidate_1_2 and the release run release_1_2. Review rows C1 and C2 (the tree's detour round SRAMs 3 and 4 and the SRAM clock lead after routing) are left as they are, covered only by the insertion-delay, port-register and hold checks.
 
-For release 1.2 the clock tree plan, its review (Design review, rows C1 to C8), the release 1.1 clock power analysis (runs/clock_power_1_1.rst), the tree trials (runs/clock_tree_1_2.rst), the parasitics correlation (runs/parasitics_correlation.rst), the crossing check with varying periods and the period-steadiness statement (Interface, Resets and flushes) are done, and run candidate_1_2 met every target of the release. Open: the release run of the commit with the renewed record, and `--release` on its results. Review rows C1 and C2 (the tree's detour round SRAMs 3 and 4 and the SRAM clock lead after routing) are left as they are, covered only by the insertion-delay, port-register and hold checks.
+tb/pending is empty. signoff/pending was empty at the release's commit and now holds two rows under the project's own keys, record_rate and accept_latency, for the requirements' output record rate and accept latency, which the design misses (Targets and results).
 
 `make signoff` (scripts/signoff_all.sh) chains the flow, the ECO, the signoff command and the own checks, and ends with `make handoff`. Each ECO round is kept while its input database, constraints, SPEF (without the date line) and flow settings are unchanged, so a rerun on an unchanged checkout goes straight to the signoff command.
 
@@ -65,6 +63,7 @@ For release 1.2 the clock tree plan, its review (Design review, rows C1 to C8), 
 - repair_timing's trial moves leave the nets that they restore on placement estimates, on which a port's net read 48 ps slower than extracted, so the session can count a hold path as repaired with no change (runs/eco_1_1.rst). Each round therefore adds a delay cell at every hold miss on the extracted parasitics before the repair runs. The second round's setup repair reported +0.302 ns where the signoff command read +0.063 ns.
 - The matcher stalls while the output path is full. With a hit on every channel in every cycle at WINDOW 64 and MAJORITY 2, events of about three records need about five link FIFO words each, and the block decided 0.197 candidates per cycle (runs/rate_latency.rst).
 - The bench's latency check assumes an idle link path and does not see words of earlier events still in the link FIFO. With clk_link at 34.8 ns against clk_evt at 8.70 ns (4:1), test=restart fails it (first record 1,625.5 ns after its window against a limit of 330.6 ns). The bench's default runs use 8.70 and 8.0 ns and are not affected.
+- `make signoff` runs the proof beside the flow, and the proof's parts stop at 3 hours. In run release_1_2 the flow took 134 minutes, against 92 in run candidate_1_2, and the parts stopped with 2 of 116 tasks undecided, so `make signoff` failed there while the signoff command passed. The two tasks took under 8 minutes each when run by themselves (runs/release_1_2.rst).
 - The proof of the flush handshake (runs/crossing_proof.rst, Complete proof) covers fixed clock periods at the pairs 1:1, 1.5:1 (clk_evt slower) and 1:4 (clk_evt faster) in solver steps; the pairs with clk_link the faster clock and other ratios rest on `make crossing-check`. stale, order and bound are proven on a split model whose FIFO tasks assume lemmas proven on the flush control, each link FIFO task takes one slot of the chosen word, and every task that must pass runs ABC's dprove reductions before pdr. With clocks whose period may change by a factor of 3 to 4 from one cycle to the next, pdr finds counterexamples for stale, order and bound, which no fixed-period timing fits.
 - Both clocks must run through either reset and until the flush ends. With a clock stopped during the other domain's reset, the proof finds a pointer clear while the other side is open (`make crossing-proof-stop`, Design review row F13).
 - A reset moves a phase from released (01) to blocked (10) in one step, so the other side can capture a mix for one cycle. The receiving steps take it as the old or the new value or wait one more cycle (Interface, Resets and flushes). The crossing check counts such captures (reset_mixes) and accepts them only across a reset, and the proof lets each first stage take either value of a changing bit.
